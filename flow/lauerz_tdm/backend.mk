@@ -28,9 +28,6 @@ export SETUP_SLACK_MARGIN = 5
 export TNS_END_PERCENT    = 100
 
 # routing
-# Clock nets above the leaves route on M5 to M7, so that the trunk and the
-# tree's upper levels run east-west on M6.
-export MIN_CLK_ROUTING_LAYER = M5
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export SKIP_REPORT_METRICS          = 1

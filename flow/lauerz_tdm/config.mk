@@ -87,6 +87,11 @@ export ENABLE_DPO = 0
 # routing layers: signals up to M7, M8 and M9 carry the supply only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Clock nets above the leaves route on M5 to M7, so that the trunk and the
+# tree's upper levels run east-west on M6. The floorplan stage stores the
+# range in the database (the platform's fastroute.tcl reads it there), so
+# the setting sits here, among that stage's inputs, and not in backend.mk.
+export MIN_CLK_ROUTING_LAYER = M5
 
 # Settings read from the clock tree on. They are kept apart so that a change
 # to them reruns only the stages from the clock tree on.
