@@ -67,7 +67,7 @@ BACKEND := $(BLOCK)/backend.mk
 
 cts: place
 	STAGE_INPUTS="$(CONFIG) $(BACKEND) $(STAMPS)/place.sha $(BLOCK)/clock_pre.tcl $(BLOCK)/clock.tcl \
-	  flow/lib/clock.tcl flow/lib/floorplan.tcl" \
+	  flow/lib/clock.tcl flow/lib/skew.tcl flow/lib/floorplan.tcl" \
 	$(STAGE) $(STAMPS)/cts.sha $(RESULTS)/4_cts.odb -- $(ORFS) do-cts
 
 groute: cts
@@ -126,7 +126,7 @@ report-timing:
 FINAL_ODB  ?= $(RESULTS)/6_final.odb
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: report-trunk signoff signoff-run own-checks check-port-skew check-final-floorplan four-state scan-shift bump-sources
+.PHONY: clock-probe report-trunk signoff signoff-run own-checks check-port-skew check-final-floorplan four-state scan-shift bump-sources
 
 signoff: final
 	$(MAKE) -k --no-print-directory own-checks signoff-run
@@ -159,6 +159,12 @@ report-trunk:
 	$(ORFS) run RUN_SCRIPT=scripts/report_trunk.tcl RUN_LOG_NAME_STEM=report_trunk CHECK_ODB=$(TRUNK_ODB) \
 	  TRUNK_DEF=$(abspath $(WORK))/trunk.def
 	python3 scripts/trunk_layers.py $(WORK)/logs/asap7/$(DESIGN)/$(VARIANT)/report_trunk.log $(WORK)/trunk.def
+
+# clock-pin slew at TT on a database with a tree (a probe, judges nothing)
+PROBE_ODB ?= $(RESULTS)/4_cts.odb
+clock-probe:
+	$(ORFS) run RUN_SCRIPT=scripts/clock_slew_probe.tcl RUN_LOG_NAME_STEM=clock_probe_$(notdir $(basename $(PROBE_ODB))) \
+	  CHECK_ODB=$(PROBE_ODB) CHECK_SDC=constraints/lauerz_tdm_func.sdc
 
 # an estimate of static drop for comparing grids; PROBE_PDN rebuilds the grid
 PROBE_PDN ?=

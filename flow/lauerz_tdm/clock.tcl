@@ -49,6 +49,16 @@ repair_timing_helper
 if {[sta::worst_slack_cmd min] < 0} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
+
+# scan inputs
+# Each scan input reaches the SI pin of its chain's first flop directly. In
+# run r12 such a path lost 40 ps of hold from this stage's estimate (+20 ps)
+# to the routed extraction (-20.8 ps), where the ECO's swaps could not mend
+# it. These paths have hundreds of ps of setup to spare in both modes, so
+# they keep twice the flow's hold margin.
+set ::port_hold_count 0
+pad_port_hold {scan_in[*]} [expr {2 * $::env(HOLD_SLACK_MARGIN)}] HB4xp67_ASAP7_75t_R 3 \
+  {estimate_parasitics -placement}
 # Room for the router around the tree's buffers: in run r4, 156 of them
 # stood within 25 x 16 um at the middle of the band, where the detailed
 # router's last markers were. Two sites each side, for this legalisation
@@ -65,5 +75,7 @@ set_placement_padding -instances [get_cells $clock_buffers] -left 2 -right 2
 detailed_placement
 set_placement_padding -instances [get_cells $clock_buffers] -left 0 -right 0
 check_placement -verbose
+estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+report_clock_pin_slew 15

@@ -68,8 +68,12 @@ proc split_far_clock_sinks {reach buffer_cell} {
     set groups {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
+      # Clock gates stay where the tree put them. In run r12 a gate moved
+      # behind a new buffer, and the first flop of a scan chain behind it
+      # missed hold by 16 ps at FF after routing.
+      set master_name [[$inst getMaster] getName]
       if {[$iterm getIoType] ne "INPUT" || [[$inst getMaster] isBlock] || \
-          [string match BUF* [[$inst getMaster] getName]]} {
+          [string match BUF* $master_name] || [string match ICG* $master_name]} {
         continue
       }
       lassign [$inst getLocation] x y
@@ -102,4 +106,40 @@ proc split_far_clock_sinks {reach buffer_cell} {
     }
   }
   puts "far clock sinks: $moved registers behind $index new buffers"
+}
+
+# the registers' clock pins with the largest slew at the loaded corners,
+# with the cell that drives each, and the count over 50 and 60 ps
+proc report_clock_pin_slew {count} {
+  set slews {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      error "report_clock_pin_slew: no slew at [get_full_name $pin]"
+    }
+    lappend slews [list $slew $pin]
+  }
+  if {![llength $slews]} {
+    error "report_clock_pin_slew: no register clock pins"
+  }
+  set slews [lsort -real -decreasing -index 0 $slews]
+  set over50 0
+  set over60 0
+  foreach item $slews {
+    set slew [lindex $item 0]
+    if {$slew > 50} { incr over50 }
+    if {$slew > 60} { incr over60 }
+  }
+  puts [format "clock-pin slew: %d pins, worst %.1f ps, %d over 50 ps, %d over 60 ps" \
+    [llength $slews] [lindex $slews 0 0] $over50 $over60]
+  foreach item [lrange $slews 0 [expr {$count - 1}]] {
+    lassign $item slew pin
+    set net [get_nets -of_objects $pin]
+    set driver ""
+    foreach other [get_pins -of_objects $net -filter "direction == output"] {
+      set driver "[get_full_name [get_cells -of_objects $other]] ([get_property [get_cells -of_objects $other] ref_name])"
+    }
+    puts [format "  %6.1f ps  %s  net %s  driver %s  fanout %d" $slew [get_full_name $pin] \
+      [get_full_name $net] $driver [expr {[llength [get_pins -of_objects $net]] - 1}]]
+  }
 }

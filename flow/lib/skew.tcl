@@ -188,3 +188,69 @@ proc skew_delay_to_mean {registers window buffer_cell delay_cell rounds parasiti
     [llength $flops] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean \
     [expr {[info exists ::skew_buffer_count] ? $::skew_buffer_count : 0}]]
 }
+
+# hold margin on the paths from the given input ports
+#
+# Where the worst hold slack of a port's paths, over the loaded corners, is
+# below MARGIN ps, a delay cell goes between the port's net and all of its
+# loads, near them. ROUNDS bounds the cells a port gets. Returns the number
+# of cells inserted. The cells are placed at the loads' centre and need a
+# legalisation afterwards.
+proc pad_port_hold {ports margin delay_cell rounds parasitics} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $delay_cell]
+  if {$master eq "NULL"} {
+    error "pad_port_hold: no cell $delay_cell"
+  }
+  set inserted 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    {*}$parasitics
+    set padded 0
+    foreach port [get_ports $ports] {
+      set name [get_full_name $port]
+      set slack [get_property $port slack_min]
+      if {![string is double -strict $slack]} {
+        error "pad_port_hold: no hold slack at $name"
+      }
+      if {$slack >= $margin} {
+        continue
+      }
+      set net [[$block findBTerm $name] getNet]
+      set loads [$net getITerms]
+      if {![llength $loads]} {
+        error "pad_port_hold: $name drives no cell"
+      }
+      set x 0
+      set y 0
+      foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+      }
+      set index [incr ::port_hold_count]
+      set inst [odb::dbInst_create $block $master port_hold_delay_$index]
+      set load_net [odb::dbNet_create $block port_hold_net_$index]
+      $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+      $inst setPlacementStatus PLACED
+      $inst setSourceType TIMING
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $load_net
+      }
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $load_net
+      puts [format "port hold round %d: %s at %.1f ps, delay cell %s" $round $name $slack [$inst getName]]
+      incr padded
+    }
+    incr inserted $padded
+    if {!$padded} {
+      break
+    }
+  }
+  {*}$parasitics
+  foreach port [get_ports $ports] {
+    set slack [get_property $port slack_min]
+    puts [format "port hold: %s %.1f ps" [get_full_name $port] $slack]
+  }
+  return $inserted
+}
