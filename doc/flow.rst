@@ -298,7 +298,9 @@ and stopped one net short of the root. The trunk's buffers come from
 clock nets. Clock nets above the leaves route on M5 to M7
 (``MIN_CLK_ROUTING_LAYER``), so that they run east-west on M6. The range is
 stored in the database by the floorplan stage, which reads it through the
-platform's ``fastroute.tcl``. In run r6, before both, the trunk's second
+platform's ``fastroute.tcl``, so the setting sits in ``config.mk`` among
+that stage's inputs (until run r12 it sat in ``backend.mk``, whose change
+did not rerun the floorplan). In run r6, before both, the trunk's second
 net ran 290 um on M2; in run r8 its global routes lay on M6. The builder
 gives no other net a rule (``-apply_ndr none``). Its default rule on every
 root net covered 579 nets in run r4, and the detailed router's last markers
@@ -315,6 +317,13 @@ each quadrant around the driver (``split_far_clock_sinks`` in
 ``flow/lib/clock.tcl``). On the tree of run r12 this added 523 buffers for
 1,088 registers, and the worst clock-pin slew at TT on placement
 parasitics fell from 103.7 ps to 47.4 ps. A reach of 45 um left 72.5 ps.
+Clock gates are not moved. In run r12 the step still counted a gate's clock
+pin as a register and moved the gate behind a new buffer; the first flop of
+scan chain 2 behind it was then clocked about 38 ps after the mean of the
+port flops at FF and missed hold by 16 ps after routing. The stage ends with
+the 15 worst clock pins at the loaded corners and their drivers, and ``make
+clock-probe`` reads the same at TT, the corner at which the sign-off command
+judges clock-pin slew.
 
 After the tree the block's SDC is read again, so that the port budgets count
 from the mean clock arrival. The flip-flops on the data and scan ports'
@@ -343,6 +352,15 @@ bars, are freed for hold repair, and a second hold pass runs when the first
 leaves a miss. Repair aims 20% under the slew and capacitance limits
 (``SLEW_MARGIN``, ``CAP_MARGIN``) at every stage, because routed nets came
 out slower than estimated.
+
+Each scan input drives the SI pin of its chain's first flop directly. In
+run r12 one such path lost 40 ps of hold between the tree stage's estimate
+(+20 ps) and the routed extraction (-20.8 ps), and the ECO, which only
+swaps cells, could not mend it. After repair, each scan input whose paths
+hold less than twice the flow's margin (40 ps) at SS or FF gets an
+``HB4xp67`` between its port and its loads, up to three rounds
+(``pad_port_hold`` in ``flow/lib/skew.tcl``). These paths have hundreds of
+picoseconds of setup to spare in both modes.
 
 The flow SDC leaves ``scan_en`` free, so that hold is repaired on the shift
 paths, and gives its paths ten periods for setup. ``scan_en`` changes only
