@@ -66,20 +66,35 @@ proc split_far_clock_sinks {reach buffer_cell} {
     }
     lassign [[$driver getInst] getLocation] driver_x driver_y
     set groups {}
+    set near {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       # Clock gates stay where the tree put them. In run r12 a gate moved
       # behind a new buffer, and the first flop of a scan chain behind it
       # missed hold by 16 ps at FF after routing.
+      # Buffers and the tree's dummy loads (BUF, INV) stay too.
       set master_name [[$inst getMaster] getName]
       if {[$iterm getIoType] ne "INPUT" || [[$inst getMaster] isBlock] || \
-          [string match BUF* $master_name] || [string match ICG* $master_name]} {
+          [string match BUF* $master_name] || [string match INV* $master_name] || \
+          [string match ICG* $master_name]} {
         continue
       }
       lassign [$inst getLocation] x y
       if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
         dict lappend groups "[expr {$x > $driver_x}][expr {$y > $driver_y}]" $iterm
+      } else {
+        lappend near $iterm
       }
+    }
+    # Where a net is split, its near registers get a buffer of their own
+    # too, so that the net drives buffers only. The global router gives
+    # such a net the clock layers (M5 to M7) and a net to registers the
+    # signal layers: in run r12 a leaf net ran about 100 um to its far
+    # buffers, and a register 21 um from its driver on the way had a clock
+    # slew of 61.4 ps at TT, where the estimate on M5 gave under 48 ps.
+    # All registers of a split net then also sit one buffer down.
+    if {[dict size $groups] && [llength $near]} {
+      dict set groups near $near
     }
     dict for {quadrant iterms} $groups {
       incr index
