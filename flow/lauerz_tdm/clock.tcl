@@ -28,7 +28,10 @@ report_clock_latency
 # far registers of the leaf nets
 # At 45 um, the placement estimate of run r11 still gave 72 ps at TT on a
 # leaf net of 12 registers spread around its buffer.
-split_far_clock_sinks [expr {30 * [[ord::get_db_tech] getDbUnitsPerMicron]}] BUFx4_ASAP7_75t_L
+# The buffer grows with its loads: in run r14's first tree, near groups of
+# 10 to 15 registers on a BUFx4 had clock-pin slews up to 88 ps at SS.
+split_far_clock_sinks [expr {30 * [[ord::get_db_tech] getDbUnitsPerMicron]}] \
+  {4 BUFx4_ASAP7_75t_L 8 BUFx8_ASAP7_75t_L 0 BUFx12f_ASAP7_75t_L}
 global_connect
 estimate_parasitics -placement
 

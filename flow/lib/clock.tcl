@@ -51,9 +51,8 @@ proc report_clock_trunk {port} {
 # clusters the registers behind a clock gate loosely, and in run r9 leaf nets
 # reached registers up to 117 um from their buffer, with clock-pin slews up
 # to 84 ps at TT against 60.
-proc split_far_clock_sinks {reach buffer_cell} {
+proc split_far_clock_sinks {reach buffer_cells} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $buffer_cell]
   set index 0
   set moved 0
   foreach net [$block getNets] {
@@ -98,6 +97,17 @@ proc split_far_clock_sinks {reach buffer_cell} {
     }
     dict for {quadrant iterms} $groups {
       incr index
+      # BUFFER_CELLS is a list of {most_loads cell}, smallest first; the
+      # last cell takes any number.
+      foreach {most cell} $buffer_cells {
+        if {[llength $iterms] <= $most} {
+          break
+        }
+      }
+      set master [[ord::get_db] findMaster $cell]
+      if {$master eq "NULL"} {
+        error "split_far_clock_sinks: no cell $cell"
+      }
       set buffer [odb::dbInst_create $block $master clock_split_$index]
       set load_net [odb::dbNet_create $block clock_split_net_$index]
       $load_net setSigType CLOCK
