@@ -312,11 +312,26 @@ The tree builder clusters the registers behind a clock gate loosely, and in
 run r9 leaf nets reached registers up to 117 um from their buffer, with
 clock-pin slews up to 84 ps at TT against the 60 ps limit. After the tree,
 every register more than 30 um from the buffer of its leaf net is moved
-behind a new ``BUFx4`` at the centre of the far registers, one buffer for
+behind a new buffer at the centre of the far registers, one buffer for
 each quadrant around the driver (``split_far_clock_sinks`` in
 ``flow/lib/clock.tcl``). On the tree of run r12 this added 523 buffers for
 1,088 registers, and the worst clock-pin slew at TT on placement
 parasitics fell from 103.7 ps to 47.4 ps. A reach of 45 um left 72.5 ps.
+
+The global router routes a clock net on the clock layers (M5 to M7) only
+when it drives no register; a leaf net takes the signal layers, mostly M2
+to M4 (guides of run r13 at global route). In r12 a split leaf net still
+ran about 100 um from its driver to its far buffers, and a register 21 um
+along it reached 61.4 ps at TT after routing, where the estimate with the
+clock wires on M5 gave under 48 ps. From run r14, the near registers of a
+split net get a buffer of their own as well, so that the net drives
+buffers only and is routed high, and every register of the net sits one
+buffer down. The buffer grows with its loads: ``BUFx4`` for up to four,
+``BUFx8`` for up to eight and ``BUFx12f`` above. With ``BUFx4`` for all,
+near groups of 10 to 15 registers reached 88 ps at SS. On the tree of r14
+the step moves 2,272 registers behind 690 buffers, and the worst register
+clock pin at SS on placement parasitics is 50.9 ps (57.0 ps in r13, 4
+pins over 50 ps against 47).
 Clock gates are not moved. In run r12 the step still counted a gate's clock
 pin as a register and moved the gate behind a new buffer; the first flop of
 scan chain 2 behind it was then clocked about 38 ps after the mean of the
