@@ -15,11 +15,7 @@ foreach net [clock_trunk_nets clk] {
 }
 report_clock_trunk clk
 
-# The flow's SDC was written out before the tree, with the port delays
-# counted from the ideal clock. Read the block's own SDC again so that they
-# count from the mean arrival at the registers, then repair.
 set ::clock_tree_built 1
-read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
@@ -45,6 +41,21 @@ set ::skew_advance_reach [expr {20 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 skew_delay_to_mean [skew_port_registers] 30 BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L 6 \
   {estimate_parasitics -placement}
 
+# The flow's SDC was written out before the tree, with the port delays
+# counted from the ideal clock. The block's own SDC is read again so that
+# they count from the register nearest the mean arrival, and only now that
+# the clock nets are final: the reference register is chosen when the SDC
+# is read and then kept until the ECO. In runs r12 and r13 it was read
+# before the far-register step, which then moved the chosen register
+# behind a new buffer; after routing it was clocked 65 ps after the
+# register that the sign-off command took, so the flow saw every input's
+# hold that much better than sign-off did, and scan_in[2] missed by 14 ps
+# (runs/r13.rst).
+read_sdc $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "port budgets count from [get_full_name [lindex [at_mean_arrival clk] end]]"
+
 # The platform's *xp* pattern also bars the HB delay cells. With buffers
 # alone, hold repair in trial t1 stopped at -75 ps after 6,790 of them.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
@@ -54,11 +65,11 @@ if {[sta::worst_slack_cmd min] < 0} {
 }
 
 # scan inputs
-# Each scan input reaches the SI pin of its chain's first flop directly. In
-# run r12 such a path lost 40 ps of hold from this stage's estimate (+20 ps)
-# to the routed extraction (-20.8 ps), where the ECO's swaps could not mend
-# it. These paths have hundreds of ps of setup to spare in both modes, so
-# they keep twice the flow's hold margin.
+# Each scan input reaches the SI pin of its chain's first flop directly,
+# through no logic that would absorb a later shift of the reference
+# register, and the ECO's swaps cannot add delay there. These paths have
+# hundreds of ps of setup to spare in both modes, so they keep twice the
+# flow's hold margin.
 set ::port_hold_count 0
 pad_port_hold {scan_in[*]} [expr {2 * $::env(HOLD_SLACK_MARGIN)}] HB4xp67_ASAP7_75t_R 3 \
   {estimate_parasitics -placement}
