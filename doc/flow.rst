@@ -340,9 +340,8 @@ the 15 worst clock pins at the loaded corners and their drivers, and ``make
 clock-probe`` reads the same at TT, the corner at which the sign-off command
 judges clock-pin slew.
 
-After the tree the block's SDC is read again, so that the port budgets count
-from the mean clock arrival. The flip-flops on the data and scan ports'
-paths are then brought to within 30 ps of their mean at SS on placement
+The flip-flops on the data and scan ports'
+paths are brought to within 30 ps of their mean at SS on placement
 parasitics (``flow/lib/skew.tcl``), because the sign-off command holds them
 to 50 ps of it and the tree builder leaves them spread. The walk starts from
 the ``sym_``, ``pri_``, ``ext_``, ``scan_in`` and ``scan_out`` ports as
@@ -361,6 +360,18 @@ flip-flops behind a gate arrive the gate's own delay (60 to 90 ps at SS)
 after it. On the tree of run r5 the 127 flip-flops went from 567 to 749 ps
 to 679 to 721 ps with 7 delay cells and 3 moves.
 
+Only then is the block's SDC read again, so that the port budgets count
+from the mean clock arrival. ``at_mean_arrival`` picks the register
+nearest the mean when the SDC is read, and the stages up to the ECO keep
+that register as the reference, so the SDC is read once the clock nets
+are final. In runs r12 and r13 it was read before the far-register step,
+which moved the chosen register behind a new buffer: after routing that
+register was clocked 65 ps after the one that the ECO and the sign-off
+command choose, the flow saw every input's hold that much better than
+sign-off, and ``scan_in[2]`` missed hold by 14 ps (``runs/r13.rst``). In
+r15 the ECO found hold at -0.9 ps before its swaps and sign-off +5.1 ps at
+FF.
+
 Timing is then repaired at SS and FF with a hold margin of 20 ps and a setup
 margin of 5 ps. The HB delay cells, which the platform's ``*xp*`` pattern
 bars, are freed for hold repair, and a second hold pass runs when the first
@@ -368,13 +379,13 @@ leaves a miss. Repair aims 20% under the slew and capacitance limits
 (``SLEW_MARGIN``, ``CAP_MARGIN``) at every stage, because routed nets came
 out slower than estimated.
 
-Each scan input drives the SI pin of its chain's first flop directly. In
-run r12 one such path lost 40 ps of hold between the tree stage's estimate
-(+20 ps) and the routed extraction (-20.8 ps), and the ECO, which only
-swaps cells, could not mend it. After repair, each scan input whose paths
-hold less than twice the flow's margin (40 ps) at SS or FF gets an
-``HB4xp67`` between its port and its loads, up to three rounds
-(``pad_port_hold`` in ``flow/lib/skew.tcl``). These paths have hundreds of
+Each scan input drives the SI pin of its chain's first flop directly,
+through no logic that would absorb a shift of the reference register, and
+the ECO, which only swaps cells, cannot add delay there. After repair,
+each scan input whose paths hold less than twice the flow's margin (40 ps)
+at SS or FF gets an ``HB4xp67`` between its port and its loads, up to three
+rounds (``pad_port_hold`` in ``flow/lib/skew.tcl``); in r15 one input,
+``scan_in[0]``, got one (29.4 to 84.1 ps). These paths have hundreds of
 picoseconds of setup to spare in both modes.
 
 The flow SDC leaves ``scan_en`` free, so that hold is repaired on the shift

@@ -155,10 +155,37 @@ unless the stage says otherwise. Records of the runs follow the table.
      - 0 (14.41% used)
      - 0 router markers; sign-off ``drc`` pass
      - 119,232 cells placed; core 554.6 x 138.8 um
+   * - r13
+     - 7f8c081 RTL, rebuilt from synthesis, flow of 15048dc (clock gates stay in the far-register step, scan inputs padded)
+     - GDS; sign-off ``--only timing`` (``runs/r13.rst``)
+     - +6.3 (sign-off, SS)
+     - 0
+     - -13.9 at SS, -12.5 at FF (sign-off, ``scan_in[2]``: reference register moved after the SDC was read)
+     - 0 (14.42% used)
+     - 0 router markers
+     - 119,205 cells placed; core 554.6 x 138.8 um
+   * - r14
+     - 7f8c081 RTL, placement of r13, flow of 7729b5e (split clock nets drive buffers only)
+     - global route, stopped for r15 (``runs/r14.rst``)
+     - -4.7 after repair at global route
+     - 
+     - +20.0 after repair at global route
+     - 0 (14.52% used)
+     - not routed
+     - 690 clock buffers added for 2,272 registers
+   * - r15
+     - 7f8c081 RTL, placement of r13, flow of 662745c (SDC read on the final clock nets)
+     - GDS and the whole sign-off run: **SIGNOFF PASS** (``runs/r15.rst``)
+     - +2.1 (sign-off, SS)
+     - 0
+     - +5.1 at FF, +9.8 at SS (sign-off)
+     - 0 (14.52% used)
+     - 0 router markers; sign-off ``drc`` pass
+     - 119,536 cells placed; core 554.6 x 138.8 um; 58.1%
 
 Records: ``r1-place.rst`` (first full-size placement), ``r2-place.rst``
 (placement of the committed RTL), ``sizing.rst``
 (EVALUATORS), ``function.rst`` (bench, coverage and mutants),
 ``trials-clock.rst`` (clock tree, hold repair and SRAM pin access, trials
 a to g, t1, t2 and run r3), ``r4.rst`` (the frozen RTL through global
-routing), ``r5.rst`` to ``r7.rst``, ``r9.rst``, ``r10.rst`` and ``r12.rst`` (to GDS and the whole sign-off run), ``r8.rst`` (a rebuild stopped in routing).
+routing), ``r5.rst`` to ``r7.rst``, ``r9.rst``, ``r10.rst``, ``r12.rst`` and ``r15.rst`` (to GDS and the whole sign-off run), ``r13.rst`` (to GDS, timing sign-off only), ``r8.rst`` and ``r14.rst`` (stopped before the end), ``r16.rst`` (the r13 tree with r15's order).
