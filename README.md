@@ -118,13 +118,14 @@ with pytest and numpy.
     signoff run signoff/lauerz_tdm.toml --only lock,design,bench --out build/signoff-bench
 
 `make ci` (`.ci/run` with an empty HOME) passed on a fresh clone of commit
-15048dc in 20.4 minutes at six threads, while run r13's placement used
-eight more: 30 tests (model and trunk-layer check), lock (not applicable
-outside the project folder), design, bench, coverage, mutants, the
-four-state check, the flow through placement with its layout, constraint
-and floorplan checks, and `signoff --early` (placement, sdc, constrained,
-exceptions). The head changes the tree stage's scripts, the records and
-the documents since; CI does not run the tree stage.
+c668739 (run r15's records) in 25.2 minutes at six threads, while a
+timing sign-off run of r16 used eight more; on 15048dc, beside placement
+only, it took 20.4 minutes. It runs 30 tests (model and trunk-layer
+check), lock (not applicable outside the project folder), design, bench,
+coverage, mutants, the four-state check, the flow through placement with
+its layout, constraint and floorplan checks, and `signoff --early`
+(placement, sdc, constrained, exceptions). CI does not run the tree stage
+or anything after it.
 
 `build/` may be a link to a folder outside the checkout; every result is
 rebuilt from committed files.
