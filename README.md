@@ -12,8 +12,9 @@ macro in ASAP7 at 1.0 GHz, with eight fakeram7_2048x39 SRAMs.
 bench bit-exact against the reference model and is frozen (commit
 7f8c081). Run r15 takes the full-size design to GDS with the flow of
 662745c, and the whole sign-off run (signoff 1.6d) passes on it: 28
-checks pass, and frozen, antenna, rebuilt, levels and faults have nothing
-to judge. Of the project's own checks on that database, four pass and
+checks pass; frozen, antenna, rebuilt, levels and faults have nothing
+to judge, and record was not applicable because that run wrote
+`runs/signoff.csv` (`--record`); no later run has compared against it. Of the project's own checks on that database, four pass and
 `check-port-skew` fails at SS by its own 30 ps bound (below). Setup
 closes with 2.1 ps to spare at SS. `runs/r15.rst` gives the figures and
 `signoff/pending` the project's open items.
