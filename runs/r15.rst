@@ -92,6 +92,12 @@ run. The run took 51 minutes, beside r16's routing and the own checks.
      - not run
      - pass, 100% and 95% (survivor 107, ``rtl/centroid_evaluator.sv:48``)
 
+A second whole run on the same database, from commit bea3cef and
+without ``--record`` (``signoff run signoff/lauerz_tdm.toml -j 14 --out
+build/signoff-r15-check``, 37 minutes, nothing else running), gave
+SIGNOFF PASS with 29 checks passing: the same figures, and record passed
+against ``runs/signoff.csv`` (16 of 16 items).
+
 Own checks on the final database (``make -k own-checks NUM_CORES=1``):
 ``check-final-floorplan``, ``four-state``, ``scan-shift`` (all eight
 chains, 16,254 flops) and ``report-trunk`` (the three trunk nets 94% or

@@ -14,7 +14,9 @@ bench bit-exact against the reference model and is frozen (commit
 662745c, and the whole sign-off run (signoff 1.6d) passes on it: 28
 checks pass; frozen, antenna, rebuilt, levels and faults have nothing
 to judge, and record was not applicable because that run wrote
-`runs/signoff.csv` (`--record`); no later run has compared against it. Of the project's own checks on that database, four pass and
+`runs/signoff.csv` (`--record`). A second whole run on the same database
+from commit bea3cef, without `--record`, passed 29 checks, record
+included (SIGNOFF PASS, 37 minutes at 14 threads). Of the project's own checks on that database, four pass and
 `check-port-skew` fails at SS by its own 30 ps bound (below). Setup
 closes with 2.1 ps to spare at SS. `runs/r15.rst` gives the figures and
 `signoff/pending` the project's open items.
