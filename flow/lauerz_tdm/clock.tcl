@@ -33,12 +33,14 @@ estimate_parasitics -placement
 
 # port registers near the mean arrival
 # In run r5 the last flop of one scan chain, clocked 86 ps before the mean,
-# broke the 50 ps bound after routing. The bound here leaves 20 ps for the
-# routed clock wires.
+# broke the 50 ps bound after routing. In run r15 a window of 30 ps here
+# (-29.8 to +25.7 ps on the estimate) became -38.4 to +25.9 ps after
+# routing, over the 30 ps of the port-skew check. The window of 15 ps
+# leaves 15 ps for the routed clock wires.
 source flow/lib/skew.tcl
 set ::skew_buffer_count 0
 set ::skew_advance_reach [expr {20 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-skew_delay_to_mean [skew_port_registers] 30 BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L 6 \
+skew_delay_to_mean [skew_port_registers] 15 BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L 6 \
   {estimate_parasitics -placement}
 
 # The flow's SDC was written out before the tree, with the port delays

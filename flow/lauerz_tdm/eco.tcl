@@ -88,7 +88,9 @@ proc swap_cell {inst master} {
 }
 
 # setup: faster flavour on the failing paths
-for {set round 1} {$round <= 10 && [worst max] < $setup_margin} {incr round} {
+# In run r15 the tenth round still gained 0.8 ps and stopped 2.9 ps short
+# of the margin.
+for {set round 1} {$round <= 20 && [worst max] < $setup_margin} {incr round} {
   set count 0
   foreach inst [path_insts max $setup_margin 500] {
     set twin [vt_twin $inst 1]
