@@ -92,6 +92,36 @@ final: eco
 	STAGE_INPUTS="$(CONFIG) $(BACKEND) $(STAMPS)/eco.sha $(BLOCK)/final.tcl" \
 	$(STAGE) $(STAMPS)/final.sha $(RESULTS)/6_final.gds -- $(ORFS) do-finish do-gds
 
+# hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC by
+# mode. ASAP7 has one set of extraction rules, so one SPEF serves both
+# corners.
+VIEWS    := $(WORK)/views
+VIEW_RUN  = $(ORFS) run RUN_SCRIPT=$(BLOCK)/views.tcl VIEW_SDC=constraints/$(DESIGN)_func.sdc
+
+.PHONY: views do-views check-views
+
+views: final
+	$(MAKE) --no-print-directory do-views
+	$(MAKE) --no-print-directory check-views
+
+do-views:
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=views_lef VIEW=lef VIEW_CORNER=slow VIEW_FILE=$(abspath $(VIEWS))/$(DESIGN).lef
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=views_sdc_func VIEW=sdc VIEW_CORNER=slow VIEW_FILE=$(abspath $(VIEWS))/$(DESIGN)_func.sdc
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=views_sdc_shift VIEW=sdc VIEW_CORNER=slow \
+	  VIEW_SDC=constraints/$(DESIGN)_shift.sdc VIEW_FILE=$(abspath $(VIEWS))/$(DESIGN)_shift.sdc
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=views_liberty_slow VIEW=liberty VIEW_CORNER=slow VIEW_FILE=$(abspath $(VIEWS))/$(DESIGN)_ss.lib
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=views_liberty_fast VIEW=liberty VIEW_CORNER=fast VIEW_FILE=$(abspath $(VIEWS))/$(DESIGN)_ff.lib
+
+# the GDS is read with the klayout module
+PYTHON_EXE ?= python3
+check-views:
+	$(PYTHON_EXE) scripts/check_views.py $(VIEWS) $(DESIGN)
+
 # one step of the stock flow on a build folder, for trials from a saved
 # database: make orfs-do-5_1_grt WORK=...
 orfs-%:
@@ -122,14 +152,15 @@ report-timing:
 	$(ORFS) run RUN_SCRIPT=scripts/report_placed_timing.tcl RUN_LOG_NAME_STEM=timing_$(MODE) \
 	  CHECK_ODB=$(PLACED_ODB) CHECK_SDC=constraints/lauerz_tdm_$(MODE).sdc
 
-# sign-off: the routed design, the sign-off command and the own checks
+# sign-off: the routed design, the sign-off command, the own checks and the
+# hand-off views
 FINAL_ODB  ?= $(RESULTS)/6_final.odb
 SIGNOFF_OUT ?= build/signoff
 
 .PHONY: clock-probe report-trunk signoff signoff-run own-checks check-port-skew check-final-floorplan four-state scan-shift bump-sources
 
 signoff: final
-	$(MAKE) -k --no-print-directory own-checks signoff-run
+	$(MAKE) -k --no-print-directory own-checks signoff-run views
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=

@@ -125,26 +125,49 @@ power only.
 Hand-off views
 --------------
 
-The views below are produced by the flow with ``make views``. They have not
-been produced yet, and will be listed in ``runs/`` with the run that made them.
+``make views`` writes the views below into ``build/lauerz_tdm/views`` from the
+routed database, and ``scripts/check_views.py`` then checks them against each
+other. The run that made the figures quoted here is named in ``runs/``.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - Layout of the block
-   * - LEF
-     - Abstract with pins, M9 supply straps and obstructions
-   * - Liberty
-     - Timing models at SS and FF
-   * - Netlist
-     - Verilog netlist of the routed block
-   * - SPEF
-     - Extracted parasitics of the routed block
-   * - SDC
-     - Constraints of mode ``func`` and mode ``shift``
+   * - ``lauerz_tdm.gds``
+     - Layout of the block, standard cells and SRAMs merged
+   * - ``lauerz_tdm.lef``
+     - Abstract: signal pins on M4 to M6 at the edges, VDD and VSS straps on
+       M9, and an obstruction over the cell rows on every layer
+   * - ``lauerz_tdm_ss.lib``, ``lauerz_tdm_ff.lib``
+     - Timing models of mode ``func`` at SS (0.63 V, 100 C) and FF (0.77 V,
+       0 C), library names ``lauerz_tdm_ss`` and ``lauerz_tdm_ff``
+   * - ``lauerz_tdm.v``
+     - Netlist of the routed block, without fill and tap cells
+   * - ``lauerz_tdm.spef``
+     - Parasitics of the routed block
+   * - ``lauerz_tdm_func.sdc``, ``lauerz_tdm_shift.sdc``
+     - The block's constraints of each mode, written out in full
+
+Each timing model is written in a session with only its own corner loaded.
+With both corners loaded, the fast model takes the slow corner's
+clock-to-output delays, which would hide hold misses at the chip level. The
+models time every port against ``clk``, and ``clk`` carries the block's clock
+insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, which
+the chip's clock tree must balance against its own registers. The models
+include the block's 5% on-chip variation and the SRAMs' 10% derate, so the
+chip's own derate must not be applied to the ``lauerz_tdm`` cell again. They
+are written without a driving cell on the inputs, so that the chip's real
+drivers are timed at the chip level.
+
+ASAP7 has one set of extraction rules, so the one SPEF serves both corners.
+``rst_n`` has a setup arc and no hold arc, because the synchronizer takes it
+at any phase. ``scan_en`` has no arc in the models, because mode ``func``
+holds it low, and its timing in mode ``shift`` is given by the SDC of that
+mode.
+
+The abstract's obstruction ends with the last cell row, 1.08 um inside the
+east edge. That strip holds no metal of the block.
 
 The SRAMs have a typical timing view only, derated by 10%, so timing through
 them rests on an estimate. Every port connects to a register, so no SRAM path

@@ -52,6 +52,7 @@ estimates.
 | Cells | about 50,000 (statement of work), 100,000 planned in the limits | 100,127 at synthesis, EVALUATORS 8; 119,536 placed | r15 (`runs/sizing.rst`) |
 | Vt mix | SLVT at most 35% of cells | 8.3% of the final database (9,911 of 119,437 cells) | r15 (`check-final-floorplan`) |
 | Scan | eight chains, every flop but the synchronizer's two | 8 chains of 2,031 or 2,032 flops; shift simulation passes on the final netlist | r15 |
+| Hand-off views | GDS, LEF, SS and FF timing models, netlist, SPEF, SDC | all written by `make views`, `check-views` passes; fast model 0.53 to 0.61 of the slow one's delays | r15 (`runs/r15-views.rst`) |
 | Clock trunk | M6 with twice the spacing | 3 nets, 25.6, 123.2 and 115.5 um, 94% or more of each on M6, all with the rule | r15 (`make report-trunk`) |
 
 ## Closed and open
@@ -79,6 +80,10 @@ Closed:
 - Own checks on the final database of r15: scan shift through all eight
   chains, the four-state reset run, floorplan and SLVT share, trunk layers
   and rule.
+- Hand-off views of r15 (`make views`): GDS, LEF abstract, Liberty timing
+  models at SS and FF, each written in a session with only its own corner
+  loaded, netlist, SPEF and the SDC of both modes, checked against each
+  other by `check-views` (`runs/r15-views.rst`, `doc/integration.rst`).
 
 Open (also in `signoff/pending` where they are items of the project's own):
 - `check-port-skew` fails on r15 at SS: three port flops lie 32.6 to
@@ -115,7 +120,8 @@ with pytest and numpy.
     make ci                 # the test command: model tests, bench, mutants, coverage, flow through placement
     make place              # synthesis, floorplan and placement into build/lauerz_tdm
     make final              # on through clock tree, routing, ECO and GDS
-    make signoff            # final, then the sign-off command and the own checks
+    make signoff            # final, then the sign-off command, the own checks and the views
+    make views              # hand-off views into build/lauerz_tdm/views, then check-views
     make clock-probe        # clock-pin slew at TT on the tree stage's database (a probe; judges nothing)
     python3 model/gen_vectors.py        # regenerate tests/cases from the model
     signoff run signoff/lauerz_tdm.toml --only lock,design,bench --out build/signoff-bench
@@ -123,8 +129,8 @@ with pytest and numpy.
 `make ci` (`.ci/run` with an empty HOME) passed on a fresh clone of commit
 c668739 (run r15's records) in 25.2 minutes at six threads, while a
 timing sign-off run of r16 used eight more; on 15048dc, beside placement
-only, it took 20.4 minutes. It runs 30 tests (model and trunk-layer
-check), lock (not applicable outside the project folder), design, bench,
+only, it took 20.4 minutes. It then ran 30 tests (model and trunk-layer
+check; the view check's tests came later), lock (not applicable outside the project folder), design, bench,
 coverage, mutants, the four-state check, the flow through placement with
 its layout, constraint and floorplan checks, and `signoff --early`
 (placement, sdc, constrained, exceptions). CI does not run the tree stage
