@@ -39,7 +39,11 @@ Running
    * - ``final``
      - Final report, ``6_final.odb`` and the merged GDS
    * - ``signoff``
-     - ``final``, then the sign-off command and the own checks below
+     - ``final``, then the sign-off command, the own checks below and
+       ``views``
+   * - ``views``
+     - Hand-off views of ``6_final.odb`` into ``build/lauerz_tdm/views``,
+       then ``check-views``
    * - ``ci-place``
      - ``global-place``, then ``check-layout`` and ``check-constraints``
    * - ``check-floorplan``
@@ -117,6 +121,9 @@ Stages
    * - Final report and GDS
      - ``6_1_fill``, ``6_report``, GDS merge
      - ``final.tcl`` (``PRE_FINAL_REPORT_TCL``)
+   * - Hand-off views
+     - none
+     - ``views.tcl``, one session a view
 
 ORFS's macro placer sizes each SRAM upright (20.33 x 166.6 um), finds that it
 does not fit the 130 um core height and stops (MPL-0006), so the block places
@@ -491,3 +498,33 @@ east-west wire is on M6.
 ``four-state`` and ``scan-shift`` are the Icarus runs described in
 ``tb/README.rst``. ``make signoff`` runs all of these and the sign-off
 command on the final database.
+
+Hand-off views
+--------------
+
+``make views`` copies the GDS, the netlist and the SPEF of the final report,
+and runs ``views.tcl`` once for each other view: the LEF abstract
+(``write_abstract_lef -bloat_occupied_layers``), the SDC of each mode
+(``write_sdc`` after the mode's SDC is read with the extracted parasitics,
+so that the port budgets name the reference register that the sign-off
+command takes) and the timing model at each corner (``write_timing_model``).
+Each timing model is written in a session with only its own corner's
+Liberty loaded. With both loaded, the fast model of r15 came out at 0.63 V
+with the slow corner's clock-to-output (``runs/r15-views.rst``). The models
+are written with ``set_driving_cell`` turned into a no-op while the SDC is
+read, because ``write_timing_model`` counts the driving cell into every arc
+from an input, and the chip times its own drivers. The LEF and the Liberty
+files get a line that says that they are generated.
+
+``check-views`` (``scripts/check_views.py``) reads the netlist's ports and
+fails when the LEF lacks a pin for one, when a pin does not reach the edge,
+when VDD or VSS is not on M9 or a layer from M1 to M7 has no obstruction,
+when a timing model lacks a port, a clock-to-output arc on an output, or a
+setup or hold arc on an input (except ``scan_en``, held low in mode
+``func``, and the hold of ``rst_n``), when the fast model is not at a higher
+voltage than the slow one or any of its clock-to-output and clock-tree
+delays is more than 0.9 of the slow model's, when the SPEF names another
+design, when an SDC lacks its mode's clock or sources another file, or
+when the GDS has another top cell or metal beyond the LEF's pins and
+obstructions. ``tests/test_checks.py`` shows it failing on a fast model with
+the slow delays, a missing hold arc and a missing pin.
