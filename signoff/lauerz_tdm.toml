@@ -11,6 +11,15 @@ synth = "$work/results/asap7/lauerz_tdm/base/1_2_yosys.v"
 odb = "$work/results/asap7/lauerz_tdm/base/6_final.odb"
 gds = "$work/results/asap7/lauerz_tdm/base/6_final.gds"
 
+# hand-off abstract and timing models, committed; make views builds them first
+[[rebuilt]]
+committed = "views/lauerz_tdm.lef"
+built = "$work/views/lauerz_tdm.lef"
+
+[[rebuilt]]
+committed = "views/lauerz_tdm_*.lib"
+built = "$work/views/lauerz_tdm_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lauerz_tdm_func.sdc"]
