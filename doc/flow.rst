@@ -348,9 +348,13 @@ clock-probe`` reads the same at TT, the corner at which the sign-off command
 judges clock-pin slew.
 
 The flip-flops on the data and scan ports'
-paths are brought to within 30 ps of their mean at SS on placement
+paths are brought to within 15 ps of their mean at SS on placement
 parasitics (``flow/lib/skew.tcl``), because the sign-off command holds them
-to 50 ps of it and the tree builder leaves them spread. The walk starts from
+to 50 ps of the mean, ``check-port-skew`` to 30 ps of their own mean, and
+the tree builder leaves them spread. Routing moves them further apart: in
+run r15 a window of 30 ps here (-29.8 to +25.7 ps) became -38.4 to +25.9 ps
+after routing, and in r17 the window of 15 ps (-14.8 to +24.9 ps, since not
+every late flop may move) became -21.7 to +22.6 ps. The walk starts from
 the ``sym_``, ``pri_``, ``ext_``, ``scan_in`` and ``scan_out`` ports as
 ``check-port-skew`` does. In each round a delay cell goes in front of each
 clock net's early flip-flops (a ``BUFx4`` for three or more, an ``HB1xp67``
@@ -419,7 +423,9 @@ time it is read (in run r7 the other order put the reference 60 ps early,
 and the ECO read hold on the scan inputs 10 ps worse than the sign-off
 command). It swaps the threshold-voltage flavour of cells on the failing
 paths, whose layouts are alike: to the next faster one (RVT, LVT, SLVT) on
-setup paths until setup has 5 ps, and to the next slower one on hold paths
+setup paths until setup has 5 ps (at most twenty rounds; in run r15 the
+limit of ten stopped it 2.9 ps short while it still gained), and to the
+next slower one on hold paths
 until hold has 5 ps, where the cell's output keeps 40 ps of setup slack.
 Last, with a transition limit of 304 ps (5% under Liberty's 320 ps), it
 gives the driver of each net over that limit the next faster flavour, in up

@@ -127,7 +127,9 @@ Hand-off views
 
 ``make views`` writes the views below into ``build/lauerz_tdm/views`` from the
 routed database, and ``scripts/check_views.py`` then checks them against each
-other. The run that made the figures quoted here is named in ``runs/``.
+other. The LEF and the two timing models of the signed-off run are also
+kept in ``views/`` of the repository, and the sign-off command checks that
+they equal the ones built. The run that made them is named in ``runs/``.
 
 .. list-table::
    :header-rows: 1

@@ -182,10 +182,19 @@ unless the stage says otherwise. Records of the runs follow the table.
      - 0 (14.52% used)
      - 0 router markers; sign-off ``drc`` pass
      - 119,536 cells placed; core 554.6 x 138.8 um; 58.1%
+   * - r17
+     - 7f8c081 RTL, placement of r13, flow of ea671c5 (port flops within 15 ps on the estimate, 20 ECO setup rounds)
+     - GDS, views and the whole sign-off run: **SIGNOFF PASS**; every own check passes (``runs/r17.rst``)
+     - +6.6 (sign-off, SS)
+     - 0
+     - +3.9 at FF, +8.9 at SS (sign-off)
+     - 0 (14.52% used)
+     - 0 router markers; sign-off ``drc`` pass
+     - 119,518 cells placed; core 554.6 x 138.8 um; 58.1%
 
 Records: ``r1-place.rst`` (first full-size placement), ``r2-place.rst``
 (placement of the committed RTL), ``sizing.rst``
 (EVALUATORS), ``function.rst`` (bench, coverage and mutants),
 ``trials-clock.rst`` (clock tree, hold repair and SRAM pin access, trials
 a to g, t1, t2 and run r3), ``r4.rst`` (the frozen RTL through global
-routing), ``r5.rst`` to ``r7.rst``, ``r9.rst``, ``r10.rst``, ``r12.rst`` and ``r15.rst`` (to GDS and the whole sign-off run), ``r13.rst`` (to GDS, timing sign-off only), ``r8.rst`` and ``r14.rst`` (stopped before the end), ``r16.rst`` (the r13 tree with r15's order), ``r15-views.rst`` (the hand-off views of r15).
+routing), ``r5.rst`` to ``r7.rst``, ``r9.rst``, ``r10.rst``, ``r12.rst`` and ``r15.rst`` (to GDS and the whole sign-off run), ``r13.rst`` (to GDS, timing sign-off only), ``r8.rst`` and ``r14.rst`` (stopped before the end), ``r16.rst`` (the r13 tree with r15's order), ``r15-views.rst`` (the hand-off views of r15), ``r17.rst`` (to GDS, views and the whole sign-off run, every own check passing).
