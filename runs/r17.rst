@@ -107,6 +107,12 @@ balancing moved one buffer up load such nets more, which is the likely
 cause; it was not traced pin by pin. Hold at FF lost 1.2 ps on the same
 scan input as in r15.
 
+A second whole run on the same database, from commit cf24959 and
+without ``--record`` (``signoff run signoff/lauerz_tdm.toml -j 6 --out
+build/signoff-r17-check``, 38 minutes beside CI), gave SIGNOFF PASS with
+30 checks passing: the same figures, and record passed against
+``runs/signoff.csv`` (16 of 16 items).
+
 Own checks
 ----------
 

@@ -16,7 +16,9 @@ commit d85e2c3) passes on it: 29 checks pass, among them `rebuilt`, which
 finds the committed LEF and timing models in `views/` equal to the ones
 built; frozen, antenna, levels and faults have nothing to judge, and
 record was not applicable because that run wrote `runs/signoff.csv`
-(`--record`). The project's own checks, `check-port-skew` included, and
+(`--record`). A second whole run on the same database from commit
+cf24959, without `--record`, passed 30 checks, record included (SIGNOFF
+PASS, 38 minutes at 6 threads beside CI). The project's own checks, `check-port-skew` included, and
 `check-views` pass on the same database. Setup closes with 6.6 ps to
 spare at SS and hold with 3.9 ps at FF. `runs/r17.rst` gives the figures
 and `signoff/pending` the project's open items.
@@ -132,10 +134,9 @@ with pytest and numpy.
     signoff run signoff/lauerz_tdm.toml --only lock,design,bench --out build/signoff-bench
 
 `make ci` (`.ci/run` with an empty HOME) passed on a fresh clone of commit
-c668739 (run r15's records) in 25.2 minutes at six threads, while a
-timing sign-off run of r16 used eight more; on 15048dc, beside placement
-only, it took 20.4 minutes. It then ran 30 tests (model and trunk-layer
-check; the view check's tests came later), lock (not applicable outside the project folder), design, bench,
+cf24959 (run r17's records) in 18.3 minutes at eight threads, beside a
+sign-off run at six. It runs 34 tests (model, trunk-layer and view
+checks), lock (not applicable outside the project folder), design, bench,
 coverage, mutants, the four-state check, the flow through placement with
 its layout, constraint and floorplan checks, and `signoff --early`
 (placement, sdc, constrained, exceptions). CI does not run the tree stage
