@@ -519,8 +519,10 @@ Liberty loaded. With both loaded, the fast model of r15 came out at 0.63 V
 with the slow corner's clock-to-output (``runs/r15-views.rst``). The models
 are written with ``set_driving_cell`` turned into a no-op while the SDC is
 read, because ``write_timing_model`` counts the driving cell into every arc
-from an input, and the chip times its own drivers. The LEF and the Liberty
-files get a line that says that they are generated.
+from an input, and the chip times its own drivers. Each model is read back in
+the session that writes it, and the session fails when the model has no
+pin for one of the block's ports. The LEF and the Liberty files get a line
+that says that they are generated.
 
 ``check-views`` (``scripts/check_views.py``) reads the netlist's ports and
 fails when the LEF lacks a pin for one, when a pin does not reach the edge,

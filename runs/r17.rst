@@ -135,4 +135,15 @@ reported and not judged, as before.
 ``check-views`` passed (fast/slow delay ratio 0.53 to 0.61, 118,791 nets in
 the SPEF). The LEF and both timing models are committed under ``views/``.
 
+Later, ``views.tcl`` was given a read-back of each timing model in the
+session that writes it, which fails when the model lacks a pin for one of
+the block's ports. Its first form failed on ``clk`` because the timer
+returns each model pin twice there (246 pins for 116 ports), and the test
+was changed from exactly one pin to at least one. ``make views
+NUM_CORES=8`` on commit f101282 with that change passed (a pin for each
+of 116 ports at SS and FF), and the LEF and both models came out equal,
+byte for byte, to the committed ones. The read-back's test was seen to
+find no pin for a name that the model does not have in a separate
+``sta`` session only, not in the flow.
+
 .. image:: r17-final.png

@@ -36,6 +36,17 @@ switch $view {
   liberty {
     set suffix [dict get [dict create slow ss fast ff] $corner]
     write_timing_model -library_name lauerz_tdm_$suffix -cell_name lauerz_tdm $::env(VIEW_FILE)
+
+    # read back by the timer, with a pin for every port
+    read_liberty $::env(VIEW_FILE)
+    set ports [get_ports *]
+    foreach port $ports {
+      set name [get_full_name $port]
+      if {![llength [get_lib_pins -quiet lauerz_tdm_$suffix/lauerz_tdm/$name]]} {
+        error "timing model lauerz_tdm_$suffix has no pin $name"
+      }
+    }
+    puts "timing model lauerz_tdm_$suffix read back: a pin for each of [llength $ports] ports"
   }
   sdc {
     write_sdc -no_timestamp $::env(VIEW_FILE)
