@@ -136,8 +136,8 @@ with pytest and numpy.
 `make ci` (`.ci/run` with an empty HOME) passed on a fresh clone of commit
 7cd67dd in 25.5 minutes at eight threads with nothing else running, and
 on cf24959 (run r17's records) in 18.3 minutes at eight threads beside a
-sign-off run at six; the time varies mostly with the install steps and the
-mutants that the command draws. It runs 34 tests (model, trunk-layer and view
+sign-off run at six. The mutant step took 312 s against 237 s, and the
+rest of the difference was not traced. It runs 34 tests (model, trunk-layer and view
 checks), lock (not applicable outside the project folder), design, bench,
 coverage, mutants, the four-state check, the flow through placement with
 its layout, constraint and floorplan checks, and `signoff --early`
