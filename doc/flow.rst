@@ -43,7 +43,7 @@ Running
        ``views``
    * - ``views``
      - Hand-off views of ``6_final.odb`` into ``build/lauerz_tdm/views``,
-       then ``check-views``
+       then ``check-views`` and ``check-models``
    * - ``ci-place``
      - ``global-place``, then ``check-layout`` and ``check-constraints``
    * - ``check-floorplan``
@@ -123,7 +123,7 @@ Stages
      - ``final.tcl`` (``PRE_FINAL_REPORT_TCL``)
    * - Hand-off views
      - none
-     - ``views.tcl``, one session a view
+     - ``views.tcl``, one session a view; ``model_timing.tcl`` for the calibration
 
 ORFS's macro placer sizes each SRAM upright (20.33 x 166.6 um), finds that it
 does not fit the 130 um core height and stops (MPL-0006), so the block places
@@ -524,6 +524,27 @@ the session that writes it, and the session fails when the model has no
 pin for one of the block's ports. The LEF and the Liberty files get a line
 that says that they are generated.
 
+``write_timing_model`` moves the SDC's derates aside while it writes, and it
+gives each output its late clock-to-output delay only. Each raw model is
+therefore calibrated (``view-models``). ``scripts/model_timing.tcl`` reports
+the setup and hold slack of every port and data edge twice at the model's
+corner, once flat with the SPEF and the block's SDC, and once through the raw
+model in a chip netlist that wires each port straight out, with the same SDC
+and a derate of 1.0 on the block. ``scripts/model_slack.py calibrate`` takes
+the difference, corrected for the budgets' reference register, and adds it
+to the port's setup or hold arc and to the clock-to-output tables, the setup
+difference in the late model and the hold difference in the early one
+(``doc/integration.rst``). Each table of an output is shifted by the same
+amount at every load.
+
+``check-models`` times the block afresh at SS and FF, flat and through the
+late and early models read with ``read_liberty -max`` and ``-min``, and
+``scripts/model_slack.py check`` fails when any port's slack through the
+models differs from its flat slack by more than 1 ps, when a path exists on
+one side only, or when a report line cannot be parsed. It fails on the raw
+models of r17, by up to 290 ps (``runs/r17-models.rst``), and on the cases of
+``tests/test_checks.py``.
+
 ``check-views`` (``scripts/check_views.py``) reads the netlist's ports and
 fails when the LEF lacks a pin for one, when a pin does not reach the edge,
 when VDD or VSS is not on M9 or a layer from M1 to M7 has no obstruction,
@@ -534,5 +555,8 @@ voltage than the slow one or any of its clock-to-output and clock-tree
 delays is more than 0.9 of the slow model's, when the SPEF names another
 design, when an SDC lacks its mode's clock or sources another file, or
 when the GDS has another top cell or metal beyond the LEF's pins and
-obstructions. ``tests/test_checks.py`` shows it failing on a fast model with
-the slow delays, a missing hold arc and a missing pin.
+obstructions. It also fails when an early model's arcs differ from its late
+model's, or when an early clock-to-output delay lies above the late one.
+``tests/test_checks.py`` shows it failing on a fast model with the slow
+delays, a missing hold arc, a missing pin and an early delay above the late
+one.

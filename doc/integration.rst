@@ -126,8 +126,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views below into ``build/lauerz_tdm/views`` from the
-routed database, and ``scripts/check_views.py`` then checks them against each
-other. The LEF and the two timing models of the signed-off run are also
+routed database. ``check-views`` then checks them against each other, and
+``check-models`` times the chip-level use of the timing models against the
+flat block. The LEF and the timing models of the signed-off run are also
 kept in ``views/`` of the repository, and the sign-off command checks that
 they equal the ones built. The run that made them is named in ``runs/``.
 
@@ -142,8 +143,12 @@ they equal the ones built. The run that made them is named in ``runs/``.
      - Abstract: signal pins on M4 to M6 at the edges, VDD and VSS straps on
        M9, and an obstruction over the cell rows on every layer
    * - ``lauerz_tdm_ss.lib``, ``lauerz_tdm_ff.lib``
-     - Timing models of mode ``func`` at SS (0.63 V, 100 C) and FF (0.77 V,
-       0 C), library names ``lauerz_tdm_ss`` and ``lauerz_tdm_ff``
+     - Late timing models of mode ``func`` at SS (0.63 V, 100 C) and FF
+       (0.77 V, 0 C), for setup, library names ``lauerz_tdm_ss`` and
+       ``lauerz_tdm_ff``
+   * - ``lauerz_tdm_ss_early.lib``, ``lauerz_tdm_ff_early.lib``
+     - Early timing models of the same corners, for hold, library names
+       ``lauerz_tdm_ss_early`` and ``lauerz_tdm_ff_early``
    * - ``lauerz_tdm.v``
      - Netlist of the routed block, without fill and tap cells
    * - ``lauerz_tdm.spef``
@@ -151,25 +156,60 @@ they equal the ones built. The run that made them is named in ``runs/``.
    * - ``lauerz_tdm_func.sdc``, ``lauerz_tdm_shift.sdc``
      - The block's constraints of each mode, written out in full
 
-Each timing model is written in a session with only its own corner loaded.
-With both corners loaded, the fast model takes the slow corner's
-clock-to-output delays, which would hide hold misses at the chip level. The
-models time every port against ``clk``, and ``clk`` carries the block's clock
-insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, which
-the chip's clock tree must balance against its own registers. The models
-include the block's 5% on-chip variation and the SRAMs' 10% derate, so the
-chip's own derate must not be applied to the ``lauerz_tdm`` cell again. They
-are written without a driving cell on the inputs, so that the chip's real
-drivers are timed at the chip level.
+The abstract's obstruction ends with the last cell row, 1.08 um inside the
+east edge. That strip holds no metal of the block.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models time every port against ``clk``. ``clk`` carries the block's
+clock insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``,
+which the chip's clock tree must balance against its own registers. The late
+and the early model of a corner have the same setup and hold arcs and differ
+in the clock-to-output delays only. A chip-level timing run reads both, the
+late one for setup and the early one for hold (in OpenSTA,
+``read_liberty -max lauerz_tdm_ss.lib`` and
+``read_liberty -min lauerz_tdm_ss_early.lib``). A run that reads the late
+model alone is optimistic for hold at the outputs.
+
+The models already hold the block's 5% on-chip variation and the SRAMs' 10%
+derate, so the chip's derate must be 1.0 on the ``lauerz_tdm`` instance::
+
+    set_timing_derate -early 1.0 -cell_delay [get_cells u_block]
+    set_timing_derate -late 1.0 -cell_delay [get_cells u_block]
+
+The stock model writer (``write_timing_model`` of OpenSTA) cannot give this
+alone. It sets the SDC's derates aside while it writes, and it gives each
+output one clock-to-output delay, the late one. Its raw models of run r17
+were optimistic at the chip level by up to 48 ps for setup and 290 ps for
+hold at SS, and by up to 26 ps and 154 ps at FF, the largest on
+``sym_ready`` (``runs/r17-models.rst``). ``make views`` therefore calibrates
+each raw model. For every port and data edge it times the flat block with
+extraction and the block's SDC, and the raw model in a chip that holds the
+block and wires each port straight out, with the same SDC at the chip's
+ports. The difference is added to the port's setup or hold arc, and to the
+clock-to-output delay of the late model (setup difference) or the early
+model (hold difference).
+
+The flat budgets start at the clock of a register near the mean clock
+arrival at the port registers, late for setup and early for hold. Through a
+model they start at the clock port, so the chip-level input and output
+delays must include the block's mean clock arrival, as the chip's clock tree
+gives it. The calibration holds at the budgets' driver and loads of the
+block's SDC. Away from them the clock-to-output delays follow the slope of
+each output's own driver, and the input arcs do not change with the slew.
+
+The models are written without a driving cell on the inputs, so that the
+chip's real drivers are timed at the chip level. Each model is written in a
+session with only its own corner loaded. With both corners loaded, the fast
+model takes the slow corner's clock-to-output delays, which would hide hold
+misses at the chip level.
 
 ASAP7 has one set of extraction rules, so the one SPEF serves both corners.
 ``rst_n`` has a setup arc and no hold arc, because the synchronizer takes it
 at any phase. ``scan_en`` has no arc in the models, because mode ``func``
 holds it low, and its timing in mode ``shift`` is given by the SDC of that
 mode.
-
-The abstract's obstruction ends with the last cell row, 1.08 um inside the
-east edge. That strip holds no metal of the block.
 
 The SRAMs have a typical timing view only, derated by 10%, so timing through
 them rests on an estimate. Every port connects to a register, so no SRAM path

@@ -226,6 +226,29 @@ def check_corners(slow, fast, ports):
     print(f"corners: {len(ratios)} arcs, fast/slow delay ratio {min(ratios):.2f} to {max(ratios):.2f}")
 
 
+def check_early(late, early):
+    """the early view has the late view's checks and no clock-to-output above the late one's"""
+    outputs = 0
+    for name, pin in late["pins"].items():
+        other = early["pins"].get(name)
+        if other is None or set(other["arcs"]) != set(pin["arcs"]):
+            raise ViewError(f"{early['library']}: pin {name} has other arcs than in {late['library']}")
+        for key, tables in pin["arcs"].items():
+            for table, values in tables.items():
+                low = other["arcs"][key][table]
+                if len(low) != len(values):
+                    raise ViewError(f"{early['library']}: {name} {key[0]} {table} has {len(low)} values")
+                if key[0] in ("setup_rising", "hold_rising") and any(abs(a - b) > 1e-3 for a, b in zip(low, values)):
+                    raise ViewError(f"{early['library']}: {name} {key[0]} differs from {late['library']}")
+                if key[0] == "rising_edge":
+                    above = [(a, b) for a, b in zip(low, values) if a > b + 1e-3]
+                    if above:
+                        raise ViewError(f"{early['library']}: {name} clock-to-output {above[0][0]:.1f} ps "
+                                        f"above the late view's {above[0][1]:.1f} ps")
+        outputs += any(key[0] == "rising_edge" for key in pin["arcs"])
+    print(f"early view {early['library']}: same checks, clock-to-output of {outputs} outputs at or below the late view's")
+
+
 def check_spef(path, design, ports):
     nets = 0
     header_design = None
@@ -292,6 +315,7 @@ def main(argv):
         files = {kind: views / name for kind, name in {
             "netlist": f"{design}.v", "lef": f"{design}.lef", "gds": f"{design}.gds", "spef": f"{design}.spef",
             "ss": f"{design}_ss.lib", "ff": f"{design}_ff.lib",
+            "ss_early": f"{design}_ss_early.lib", "ff_early": f"{design}_ff_early.lib",
             "func": f"{design}_func.sdc", "shift": f"{design}_shift.sdc"}.items()}
         for kind, path in files.items():
             if not path.is_file() or path.stat().st_size == 0:
@@ -302,6 +326,8 @@ def main(argv):
         slow = check_liberty(files["ss"], design, ports, "ss")
         fast = check_liberty(files["ff"], design, ports, "ff")
         check_corners(slow, fast, ports)
+        check_early(slow, check_liberty(files["ss_early"], design, ports, "ss_early"))
+        check_early(fast, check_liberty(files["ff_early"], design, ports, "ff_early"))
         check_spef(files["spef"], design, ports)
         check_sdc(files["func"], 1000)
         check_sdc(files["shift"], 10000)

@@ -69,3 +69,65 @@ def test_lef_without_a_port_fails(tmp_path):
     ports = check_views.netlist_ports(VIEWS / "small.v", "small")
     with pytest.raises(check_views.ViewError, match="missing \\['dout'\\]"):
         check_views.check_lef(tmp_path / "bad.lef", "small", ports)
+
+
+def test_early_view_passes():
+    ports, slow_view, _ = small_views()
+    early_view = check_views.check_liberty(VIEWS / "small_ss_early.lib", "small", ports, "ss_early")
+    check_views.check_early(slow_view, early_view)
+
+
+def test_early_view_above_the_late_one_fails(tmp_path):
+    text = (VIEWS / "small_ss_early.lib").read_text().replace('values("680.0,720.0")', 'values("680.0,820.0")', 1)
+    (tmp_path / "bad.lib").write_text(text)
+    ports, slow_view, _ = small_views()
+    early_view = check_views.check_liberty(tmp_path / "bad.lib", "small", ports, "ss_early")
+    with pytest.raises(check_views.ViewError, match="clock-to-output 820.0 ps above the late view's 800.0 ps"):
+        check_views.check_early(slow_view, early_view)
+
+
+MODELS = ROOT / "tests" / "cases" / "models"
+import model_slack  # noqa: E402
+
+
+def model_reports(tmp_path, chip):
+    for corner in ("slow", "fast"):
+        (tmp_path / f"flat_{corner}.txt").write_text((MODELS / "flat.txt").read_text())
+        (tmp_path / f"model_{corner}.txt").write_text((MODELS / chip).read_text())
+    return tmp_path
+
+
+def test_calibrated_model_passes(tmp_path, capsys):
+    assert model_slack.check(model_reports(tmp_path, "calibrated.txt")) == 0
+    assert "models: pass" in capsys.readouterr().out
+
+
+def test_raw_model_fails(tmp_path, capsys):
+    assert model_slack.check(model_reports(tmp_path, "raw.txt")) == 1
+    out = capsys.readouterr().out
+    assert r"FAIL din[0] setup_rise: +40.00 ps" in out
+    assert r"FAIL dout hold_rise: +50.00 ps" in out
+    assert "FAIL 14 port checks outside 1.0 ps" in out
+
+
+def test_unparsed_report_line_fails(tmp_path):
+    reports = model_reports(tmp_path, "calibrated.txt")
+    (reports / "model_fast.txt").write_text((MODELS / "calibrated.txt").read_text().replace("end\n", "port dout\nend\n"))
+    with pytest.raises(model_slack.ModelError, match="unparsed line: port dout"):
+        model_slack.check(reports)
+
+
+def test_calibration_shifts_each_arc(tmp_path):
+    late, early = tmp_path / "small_ss.lib", tmp_path / "small_ss_early.lib"
+    model_slack.calibrate(VIEWS / "small_ss.lib", MODELS / "flat.txt", MODELS / "raw.txt", late, early)
+    ports = check_views.netlist_ports(VIEWS / "small.v", "small")
+    late_view = check_views.check_liberty(late, "small", ports, "ss")
+    early_view = check_views.check_liberty(early, "small", ports, "ss_early")
+    check_views.check_early(late_view, early_view)
+
+    arcs = late_view["pins"]["din[0]"]["arcs"]
+    assert arcs[("setup_rising", "clk")]["rise_constraint"] == [-110.0]
+    assert arcs[("hold_rising", "clk")]["rise_constraint"] == [395.0]
+    assert late_view["pins"]["rst_n"]["arcs"][("setup_rising", "clk")]["rise_constraint"] == [-170.0]
+    assert late_view["pins"]["dout"]["arcs"][("rising_edge", "clk")]["cell_rise"] == [770.0, 810.0]
+    assert early_view["pins"]["dout"]["arcs"][("rising_edge", "clk")]["cell_rise"] == [710.0, 750.0]

@@ -100,9 +100,12 @@ def liberty(name, volts, temperature, tree, setup, hold, clock_to_output):
 
 
 slow = {"tree": (450.0, 650.0), "setup": -150.0, "hold": 360.0, "clock_to_output": (760.0, 800.0)}
+slow_early = dict(slow, clock_to_output=(680.0, 720.0))
 fast = {"tree": (250.0, 350.0), "setup": -90.0, "hold": 200.0, "clock_to_output": (420.0, 440.0)}
 
-# the last is a fast view that took the slow corner's delays
+# the last is a fast view that took the slow corner's delays; the early
+# view has the late one's checks and shorter clock-to-output
 (HERE / "small_ss.lib").write_text(liberty("small_ss", 0.63, 100.0, **slow))
+(HERE / "small_ss_early.lib").write_text(liberty("small_ss_early", 0.63, 100.0, **slow_early))
 (HERE / "small_ff.lib").write_text(liberty("small_ff", 0.77, 0.0, **fast))
 (HERE / "small_ff_slow_delays.lib").write_text(liberty("small_ff", 0.77, 0.0, **slow))
