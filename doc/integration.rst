@@ -191,12 +191,31 @@ ports. The difference is added to the port's setup or hold arc, and to the
 clock-to-output delay of the late model (setup difference) or the early
 model (hold difference).
 
-The flat budgets start at the clock of a register near the mean clock
-arrival at the port registers, late for setup and early for hold. Through a
-model they start at the clock port, so the chip-level input and output
-delays must include the block's mean clock arrival, as the chip's clock tree
-gives it. The calibration holds at the budgets' driver and loads of the
-block's SDC. Away from them the clock-to-output delays follow the slope of
+The block's port budgets start at the clock of a register near the mean
+clock arrival at the port registers, late for setup and early for hold.
+Through a model they start at the ``clk`` pin. A chip-level run that
+checks the block's own budgets therefore adds that register's clock arrival
+to each input delay and takes it from each output delay (``-max`` with the
+late arrival, ``-min`` with the early one). The arrivals below are those of
+run r17, timed from the clock port with the SDC's driving cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Reference register
+     - Late arrival
+     - Early arrival
+   * - SS
+     - ``u_demapper.g_evaluator[1].g_used.u_evaluator.metric[8]``
+     - 601.7 ps
+     - 520.2 ps
+   * - FF
+     - ``u_estimator.written_count[8]``
+     - 366.0 ps
+     - 319.3 ps
+
+The calibration holds at the budgets' driver and loads of the block's SDC. Away from them the clock-to-output delays follow the slope of
 each output's own driver, and the input arcs do not change with the slew.
 
 The models are written without a driving cell on the inputs, so that the

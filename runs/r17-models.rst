@@ -105,8 +105,7 @@ corner, then ``make check-models``, at two threads):
 
 The calibration holds at the SDC's driver and loads. At other output loads
 the clock-to-output tables keep the slope of each output's driver. The
-calibrated models were not read into any other chip-level run. The sign-off
-command's ``rebuilt`` check compares the committed models with the built
-ones, so the committed ``views/`` were renewed with the first build that
-wrote calibrated models (``runs/r17.rst`` keeps the figures of the raw
-ones).
+calibrated models were not read into any other chip-level run. The committed
+``views/`` now hold the calibrated models of r17's database, and the clean
+rebuild of run r18 wrote the same ones (``runs/r18.rst``). ``runs/r17.rst``
+keeps the figures of the raw models.

@@ -191,10 +191,19 @@ unless the stage says otherwise. Records of the runs follow the table.
      - 0 (14.52% used)
      - 0 router markers; sign-off ``drc`` pass
      - 119,518 cells placed; core 554.6 x 138.8 um; 58.1%
+   * - r18
+     - ffefdd4, flow of r17 with calibrated timing models, from an empty build folder
+     - GDS, views and the whole sign-off run: **SIGNOFF PASS**; every database equal to r17's (``runs/r18.rst``)
+     - +6.6 (sign-off, SS)
+     - 0
+     - +3.9 at FF, +8.9 at SS (sign-off)
+     - 0 (14.52% used)
+     - 0 router markers; sign-off ``drc`` pass
+     - 119,518 cells placed; core 554.6 x 138.8 um; 58.1%
 
 Records: ``r1-place.rst`` (first full-size placement), ``r2-place.rst``
 (placement of the committed RTL), ``sizing.rst``
 (EVALUATORS), ``function.rst`` (bench, coverage and mutants),
 ``trials-clock.rst`` (clock tree, hold repair and SRAM pin access, trials
 a to g, t1, t2 and run r3), ``r4.rst`` (the frozen RTL through global
-routing), ``r5.rst`` to ``r7.rst``, ``r9.rst``, ``r10.rst``, ``r12.rst`` and ``r15.rst`` (to GDS and the whole sign-off run), ``r13.rst`` (to GDS, timing sign-off only), ``r8.rst`` and ``r14.rst`` (stopped before the end), ``r16.rst`` (the r13 tree with r15's order), ``r15-views.rst`` (the hand-off views of r15), ``r17.rst`` (to GDS, views and the whole sign-off run, every own check passing).
+routing), ``r5.rst`` to ``r7.rst``, ``r9.rst``, ``r10.rst``, ``r12.rst`` and ``r15.rst`` (to GDS and the whole sign-off run), ``r13.rst`` (to GDS, timing sign-off only), ``r8.rst`` and ``r14.rst`` (stopped before the end), ``r16.rst`` (the r13 tree with r15's order), ``r15-views.rst`` (the hand-off views of r15), ``r17.rst`` (to GDS, views and the whole sign-off run, every own check passing), ``r17-models.rst`` (the timing models of r17 against the flat block, and their calibration), ``r18.rst`` (the clean rebuild of r17 with the whole sign-off run).

@@ -8,28 +8,29 @@ LDPC decoder over one initial pass and two turbo iterations, using centroids
 and ring variances that it estimates from its own decisions. It is one hard
 macro in ASAP7 at 1.0 GHz, with eight fakeram7_2048x39 SRAMs.
 
-**Status: signed off (SIGNOFF PASS) on run r17, and every own check
+**Status: signed off (SIGNOFF PASS) on run r18, and every own check
 passes.** The RTL passes its bench bit-exact against the reference model
-and is frozen (commit 7f8c081). Run r17 takes the full-size design to GDS
-with the flow of ea671c5, and the whole sign-off run (signoff 1.6d, from
-commit d85e2c3) passes on it: 29 checks pass, among them `rebuilt`, which
-finds the committed LEF and timing models in `views/` equal to the ones
-built; frozen, antenna, levels and faults have nothing to judge, and
-record was not applicable because that run wrote `runs/signoff.csv`
-(`--record`). A second whole run on the same database from commit
-cf24959, without `--record`, passed 30 checks, record included (SIGNOFF
-PASS, 38 minutes at 6 threads beside CI). The project's own checks, `check-port-skew` included, and
-`check-views` pass on the same database. Setup closes with 6.6 ps to
-spare at SS and hold with 3.9 ps at FF. `runs/r17.rst` gives the figures
-and `signoff/pending` the project's open items.
+and is frozen (commit 7f8c081). Run r18 is `make signoff` from an empty
+build folder on commit ffefdd4: the flow of ea671c5 takes the full-size
+design to GDS, gives the databases of run r17 byte for byte, and writes the
+hand-off views. The whole sign-off run (signoff 1.6d) passes 29 checks,
+among them `rebuilt`, which finds the committed LEF and the four timing
+models in `views/` equal to the ones built; frozen, antenna, levels and
+faults have nothing to judge, and record was not applicable because the run
+wrote `runs/signoff.csv` (`--record`, unchanged from r17). The project's own
+checks, `check-views` and `check-models` pass on the same database. Setup
+closes with 6.6 ps to spare at SS and hold with 3.9 ps at FF.
+`runs/r17.rst` and `runs/r18.rst` give the figures and `signoff/pending`
+the project's open items.
 
 ![Final layout, run r17: M2 to M7 and M9, SRAMs along the north and south edges](runs/r17-final.png)
 
 ## Targets and results
 
 RTL of commit 7f8c081 (frozen). Layout figures come from the sign-off run
-of r17 (`runs/signoff.csv`, written by that run) unless the run column
-says otherwise. Slack is at SS (0.63 V, 100 C) for setup, and at SS, TT
+of r17 (`runs/signoff.csv`, written by that run and again, unchanged, by
+r18) unless the run column says otherwise. r18 rebuilt the same databases
+from an empty build folder. Slack is at SS (0.63 V, 100 C) for setup, and at SS, TT
 and FF for hold, with 5% OCV and extracted parasitics. The SRAMs have a
 typical view only, so every path through them and their power are
 estimates.
@@ -54,7 +55,7 @@ estimates.
 | Cells | about 50,000 (statement of work), 100,000 planned in the limits | 100,127 at synthesis, EVALUATORS 8; 119,518 placed | r17 (`runs/sizing.rst`) |
 | Vt mix | SLVT at most 35% of cells | 8.3% of the final database (9,918 of 119,419 cells) | r17 (`check-final-floorplan`) |
 | Scan | eight chains, every flop but the synchronizer's two | 8 chains of 2,031 or 2,032 flops; shift simulation passes on the final netlist | r17 |
-| Hand-off views | GDS, LEF, SS and FF timing models, netlist, SPEF, SDC | all written by `make views`, `check-views` passes (fast model 0.53 to 0.61 of the slow one's delays); LEF and models committed in `views/`, `rebuilt` passes | r17; probe of both corners in one session in r15 (`runs/r15-views.rst`) |
+| Hand-off views | GDS, LEF, SS and FF timing models, netlist, SPEF, SDC | all written by `make views`, `check-views` passes (fast model 0.54 to 0.61 of the slow one's delays); late and early timing models per corner, calibrated to the flat port slack, which `check-models` reproduces through them at the chip level within 0.01 ps (the stock models were optimistic by up to 290 ps); LEF and models committed in `views/`, `rebuilt` passes | r18 (`runs/r18.rst`, `runs/r17-models.rst`); probe of both corners in one session in r15 (`runs/r15-views.rst`) |
 | Clock trunk | M6 with twice the spacing | 3 nets, 25.6, 123.2 and 115.4 um, 94% or more of each on M6, all with the rule | r17 (`make report-trunk`) |
 
 ## Closed and open
@@ -70,7 +71,9 @@ Closed:
   S10), clock gates, scan chains, clock tree with the trunk on M6,
   far-register clock buffers, port-clock balancing and a scripted
   swap-only timing ECO.
-- The whole sign-off run passes on r17 (SIGNOFF PASS), as it did on r15.
+- The whole sign-off run passes on r17 (SIGNOFF PASS), as it did on r15,
+  and on r18, which rebuilt r17's databases byte for byte from an empty
+  build folder (`runs/r18.rst`).
 - Hold at the scan inputs, open since r12: the tree stage now reads the
   SDC once the clock nets are final, so the port budgets' reference
   register is the one the sign-off command takes (`runs/r13.rst`), and
@@ -94,6 +97,13 @@ Closed:
   `doc/integration.rst`). The LEF and the models of r17 are committed in
   `views/`, and the sign-off command's `rebuilt` check compares them with
   the built ones.
+- Timing models at the chip level: the stock writer leaves out the block's
+  on-chip variation and gives each output its late delay only, so its
+  models of r17 were optimistic by up to 48 ps for setup and 290 ps for hold
+  (`runs/r17-models.rst`). Each model is now calibrated to the flat port
+  slack, with an early model per corner for hold, and `check-models` times
+  every port through the models within 1 ps of the flat block (0.01 ps on
+  r17 and r18).
 
 Open (also in `signoff/pending` where they are items of the project's own):
 - Hold at FF closes with 3.9 ps on `scan_in[2]`, whose path runs straight
@@ -113,9 +123,11 @@ Open (also in `signoff/pending` where they are items of the project's own):
   line 48) cannot be seen at the ports. The four-state check catches it,
   but the command's mutant run does not run that check, so the mutant
   survives there whenever it is drawn (`runs/function.rst`; survivor 107
-  in r15's and r17's runs).
+  in the runs of r15, r17 and r18).
 - The cell count is twice the statement of work's estimate (`runs/sizing.rst`).
-- The hand-off timing models were not read into a chip-level timing run.
+- The calibrated timing models match the flat block at the SDC's drivers
+  and loads. Away from them they follow the slope of each output's driver,
+  and no chip-level run other than `check-models` has read them.
 
 ## Running it
 
@@ -128,7 +140,8 @@ with pytest and numpy.
     make place              # synthesis, floorplan and placement into build/lauerz_tdm
     make final              # on through clock tree, routing, ECO and GDS
     make signoff            # final, then the sign-off command, the own checks and the views
-    make views              # hand-off views into build/lauerz_tdm/views, then check-views
+    make views              # hand-off views into build/lauerz_tdm/views, then check-views and check-models
+    make check-models       # the timing models at the chip level against the flat block, at SS and FF
     make clock-probe        # clock-pin slew at TT on the tree stage's database (a probe; judges nothing)
     python3 model/gen_vectors.py        # regenerate tests/cases from the model
     signoff run signoff/lauerz_tdm.toml --only lock,design,bench --out build/signoff-bench
@@ -137,7 +150,7 @@ with pytest and numpy.
 7cd67dd in 25.5 minutes at eight threads with nothing else running, and
 on cf24959 (run r17's records) in 18.3 minutes at eight threads beside a
 sign-off run at six. The mutant step took 312 s against 237 s, and the
-rest of the difference was not traced. It runs 34 tests (model, trunk-layer and view
+rest of the difference was not traced. It runs 40 tests (model, trunk-layer, view and timing-model
 checks), lock (not applicable outside the project folder), design, bench,
 coverage, mutants, the four-state check, the flow through placement with
 its layout, constraint and floorplan checks, and `signoff --early`
