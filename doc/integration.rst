@@ -189,7 +189,8 @@ extraction and the block's SDC, and the raw model in a chip that holds the
 block and wires each port straight out, with the same SDC at the chip's
 ports. The difference is added to the port's setup or hold arc, and to the
 clock-to-output delay of the late model (setup difference) or the early
-model (hold difference).
+model (hold difference). The clock-tree arcs of ``clk`` are not calibrated
+and give the insertion delay without the block's variation.
 
 The block's port budgets start at the clock of a register near the mean
 clock arrival at the port registers, late for setup and early for hold.
