@@ -147,11 +147,10 @@ with pytest and numpy.
     signoff run signoff/lauerz_tdm.toml --only lock,design,bench --out build/signoff-bench
 
 `make ci` (`.ci/run` with an empty HOME) passed on a fresh clone of commit
-7cd67dd in 25.5 minutes at eight threads with nothing else running, and
-on cf24959 (run r17's records) in 18.3 minutes at eight threads beside a
-sign-off run at six. The mutant step took 312 s against 237 s, and the
-rest of the difference was not traced. It runs 40 tests (model, trunk-layer, view and timing-model
-checks), lock (not applicable outside the project folder), design, bench,
+45313f3 (run r18's records) in 21.6 minutes at eight threads with nothing
+else running (mutants 275 s). Earlier it took 25.5 minutes on 7cd67dd and
+18.3 minutes on cf24959. It runs 40 tests (model, trunk-layer, view and
+timing-model checks), lock (not applicable outside the project folder), design, bench,
 coverage, mutants, the four-state check, the flow through placement with
 its layout, constraint and floorplan checks, and `signoff --early`
 (placement, sdc, constrained, exceptions). CI does not run the tree stage
