@@ -193,7 +193,7 @@ report-timing:
 FINAL_ODB  ?= $(RESULTS)/6_final.odb
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: clock-probe report-trunk signoff signoff-run own-checks check-port-skew check-final-floorplan four-state scan-shift bump-sources
+.PHONY: clock-probe hold-probe report-trunk signoff signoff-run own-checks check-port-skew check-final-floorplan four-state scan-shift bump-sources
 
 # the views go first: the sign-off command compares them with the committed ones
 signoff: final
@@ -233,6 +233,18 @@ PROBE_ODB ?= $(RESULTS)/4_cts.odb
 clock-probe:
 	$(ORFS) run RUN_SCRIPT=scripts/clock_slew_probe.tcl RUN_LOG_NAME_STEM=clock_probe_$(notdir $(basename $(PROBE_ODB))) \
 	  CHECK_ODB=$(PROBE_ODB) CHECK_SDC=constraints/lauerz_tdm_func.sdc
+
+# hold of the tightest endpoints at FF on the global-route estimate and on
+# the final extraction (a probe, judges nothing)
+HOLD_PROBE = $(abspath $(WORK)/reports/hold_probe)
+hold-probe:
+	mkdir -p $(HOLD_PROBE)
+	for stage in final grt; do \
+	  $(ORFS) run RUN_SCRIPT=scripts/hold_probe.tcl RUN_LOG_NAME_STEM=hold_probe_$$stage PROBE_STAGE=$$stage \
+	    PROBE_CORNER=fast PROBE_COUNT=20 PROBE_LIST=$(HOLD_PROBE)/endpoints.txt \
+	    PROBE_REPORT=$(HOLD_PROBE)/$$stage.txt CHECK_SDC=constraints/lauerz_tdm_func.sdc || exit 1; \
+	done
+	head -50 $(HOLD_PROBE)/final.txt $(HOLD_PROBE)/grt.txt
 
 # an estimate of static drop for comparing grids; PROBE_PDN rebuilds the grid
 PROBE_PDN ?=
