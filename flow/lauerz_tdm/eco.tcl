@@ -228,6 +228,22 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "eco: $swaps threshold-voltage swaps"
 
+# A net that no swap brings under Liberty's limit stops the stage. In run
+# r19 a 32-load net stayed at 420 ps behind an SLVT buffer, and only the
+# sign-off command's electrical check found it.
+set_max_transition 320 [current_design]
+sta::redirect_string_begin
+set failed [catch {report_check_types -max_slew -violators} message]
+set report [sta::redirect_string_end]
+if {$failed} {
+  error "eco: slew report failed: $message"
+}
+set over [regexp -all -line {VIOLATED} $report]
+if {$over} {
+  puts $report
+  error "eco: $over slew violations over Liberty's 320 ps"
+}
+
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 puts "eco: setup [worst max] ps, hold [worst min] ps"
 report_checks -path_delay min -format full_clock_expanded
