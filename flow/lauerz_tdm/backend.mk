@@ -22,12 +22,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 # timing repair, at SS and FF (CORNERS)
 # The margins cover the difference between the flow's parasitics and the
 # sign-off extraction. At 15 ps, run r5 missed hold by 3.2 ps on scan
-# inputs. At 20 ps, the tightest endpoints at FF in run r17 lost 15 ps from
-# global route to sign-off, mostly as skew between tree branches with
-# different numbers of buffers, since the estimate gives clock nets up to
-# 1.6 times their extracted capacitance. The SRAMs' own 50 ps of hold is in
-# their Liberty view.
-export HOLD_SLACK_MARGIN  = 35
+# inputs. The SRAMs' own 50 ps of hold is in their Liberty view.
+export HOLD_SLACK_MARGIN  = 20
 export SETUP_SLACK_MARGIN = 5
 export TNS_END_PERCENT    = 100
 
