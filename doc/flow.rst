@@ -388,7 +388,13 @@ margin of 5 ps. The HB delay cells, which the platform's ``*xp*`` pattern
 bars, are freed for hold repair, and a second hold pass runs when the first
 leaves a miss. Repair aims 20% under the slew and capacitance limits
 (``SLEW_MARGIN``, ``CAP_MARGIN``) at every stage, because routed nets came
-out slower than estimated.
+out slower than estimated. The tightest endpoints at FF lose 12 to 17 ps of
+hold from the global-route estimate to the extraction (``make hold-probe``,
+``runs/r19.rst``), mostly as skew between tree branches. Run r19 raised
+the margin to 35 ps: hold at FF rose from 3.9 to 8.9 ps for 3% more cell
+area, but the setup repair at global route merged two placement buffers'
+loads onto one net that broke the slew limit, so the margin stays at
+20 ps.
 
 Each scan input drives the SI pin of its chain's first flop directly,
 through no logic that would absorb a shift of the reference register, and
@@ -430,7 +436,10 @@ until hold has 5 ps, where the cell's output keeps 40 ps of setup slack.
 Last, with a transition limit of 304 ps (5% under Liberty's 320 ps), it
 gives the driver of each net over that limit the next faster flavour, in up
 to three rounds; in run r7, seven pins were 1.5 ps over at FF. A failed
-slew report, or a line in it that names no pin or port, stops the ECO. It
+slew report, or a line in it that names no pin or port, stops the ECO, and
+so does any pin still over Liberty's 320 ps after these rounds. In run r19
+a 32-load net behind an SLVT buffer stayed at 420 ps, which no swap can
+mend, and the ECO went on without an error until that check was added. It
 then writes ``5_route.odb``.
 
 Cells on hold paths whose output has less than 40 ps of setup slack get a

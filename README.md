@@ -21,7 +21,11 @@ wrote `runs/signoff.csv` (`--record`, unchanged from r17). The project's own
 checks, `check-views` and `check-models` pass on the same database. Setup
 closes with 6.6 ps to spare at SS and hold with 3.9 ps at FF.
 `runs/r17.rst` and `runs/r18.rst` give the figures and `signoff/pending`
-the project's open items.
+the project's open items. Run r19 raised the flow's hold margin from 20 to
+35 ps and failed sign-off on slew (`runs/r19.rst`). The flow and the views
+went back to r18's, and the ECO stage now stops on such a slew; with that
+stop, `make final` on r18's build gave r18's databases again, byte for byte
+(commit 6cae807 and later).
 
 ![Final layout, run r17: M2 to M7 and M9, SRAMs along the north and south edges](runs/r17-final.png)
 
@@ -107,7 +111,11 @@ Closed:
 
 Open (also in `signoff/pending` where they are items of the project's own):
 - Hold at FF closes with 3.9 ps on `scan_in[2]`, whose path runs straight
-  to an SI pin; the ECO found no cell on it to slow down.
+  to an SI pin; the ECO found no cell on it to slow down. The twenty
+  tightest endpoints at FF lose 12 to 17 ps from the global-route estimate
+  to the extraction (`make hold-probe`). Run r19's margin of 35 ps gave
+  8.9 ps at FF and 7.2 ps at SS, for 3% more cell area, but left one net at
+  420 ps of slew, which the swap-only ECO cannot mend (`runs/r19.rst`).
 - The port-clock balancing moves a late flop only onto a buffer within
   20 um. When no late flop may move, as in run r8, it cannot reach its
   window; in r17 the late side stayed at +24.9 ps on the estimate.
@@ -143,6 +151,7 @@ with pytest and numpy.
     make views              # hand-off views into build/lauerz_tdm/views, then check-views and check-models
     make check-models       # the timing models at the chip level against the flat block, at SS and FF
     make clock-probe        # clock-pin slew at TT on the tree stage's database (a probe; judges nothing)
+    make hold-probe         # the tightest hold endpoints at FF, global-route estimate against extraction (a probe)
     python3 model/gen_vectors.py        # regenerate tests/cases from the model
     signoff run signoff/lauerz_tdm.toml --only lock,design,bench --out build/signoff-bench
 
