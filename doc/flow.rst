@@ -388,7 +388,7 @@ margin of 5 ps. The HB delay cells, which the platform's ``*xp*`` pattern
 bars, are freed for hold repair, and a second hold pass runs when the first
 leaves a miss. Repair aims 20% under the slew and capacitance limits
 (``SLEW_MARGIN``, ``CAP_MARGIN``) at every stage, because routed nets came
-out slower than estimated. The tightest endpoints at FF lose 12 to 17 ps of
+out slower than estimated. The tightest endpoints at FF lose 14 to 30 ps of
 hold from the global-route estimate to the extraction (``make hold-probe``,
 ``runs/r19.rst``), mostly as skew between tree branches. Run r19 raised
 the margin to 35 ps: hold at FF rose from 3.9 to 8.9 ps for 3% more cell

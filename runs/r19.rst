@@ -14,8 +14,8 @@ next nineteen endpoints at FF lay between 5.4 and 8.0 ps, although the
 repair at global route had left every endpoint at 20 ps or more.
 ``make hold-probe`` (``scripts/hold_probe.tcl``) times the twenty tightest
 endpoints at FF on the final extraction and again, path by path, on the
-global-route estimate of the same run. On r18 every one of them lost 12 to
-17 ps between the two, and one 30 ps:
+global-route estimate of the same run. On r18, nineteen of them lost 14 to
+19 ps between the two, and one lost 30 ps:
 
 .. code-block:: text
 
@@ -29,7 +29,7 @@ global-route estimate of the same run. On r18 every one of them lost 12 to
 
 Two causes show. The estimate gives the tree's nets more capacitance than
 the extraction finds (24.1 against 15.0 fF on the first net after the
-root), so the clocks arrive 5 to 30 ps earlier once routed, by an amount
+root), so the clocks arrive 5 to 32 ps earlier once routed, by an amount
 that differs from branch to branch. Register pairs on different branches
 lose up to 15 ps of hold that way. On the scan input, the three hold
 buffers' nets carry 5.5 to 5.8 fF in the estimate and 3.0 to 3.4 fF
@@ -48,9 +48,9 @@ Stages
    * - clock tree
      - hold repair +3.8% area; setup -40.5 ps, hold +7.6 ps after
        legalization; 118,830 cells
-     - hold repair +4.7% area (23,345 endpoints under the margin), two
-       endpoints left at -84 and -49 ps; setup -60.2 ps, hold -48.9 ps
-       after legalization; 123,918 cells; six scan inputs padded (two
+     - hold repair +4.7% area (23,345 endpoints under the margin), one
+       endpoint left at -49 ps; setup -60.2 ps, hold -48.9 ps after
+       legalization; 123,918 cells; six scan inputs padded (two
        before)
    * - global route
      - overflow 0, 14.52%; setup -4.4 ps after repair; 649 hold buffers

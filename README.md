@@ -112,7 +112,7 @@ Closed:
 Open (also in `signoff/pending` where they are items of the project's own):
 - Hold at FF closes with 3.9 ps on `scan_in[2]`, whose path runs straight
   to an SI pin; the ECO found no cell on it to slow down. The twenty
-  tightest endpoints at FF lose 12 to 17 ps from the global-route estimate
+  tightest endpoints at FF lose 14 to 30 ps from the global-route estimate
   to the extraction (`make hold-probe`). Run r19's margin of 35 ps gave
   8.9 ps at FF and 7.2 ps at SS, for 3% more cell area, but left one net at
   420 ps of slew, which the swap-only ECO cannot mend (`runs/r19.rst`).
