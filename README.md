@@ -156,9 +156,9 @@ with pytest and numpy.
     signoff run signoff/lauerz_tdm.toml --only lock,design,bench --out build/signoff-bench
 
 `make ci` (`.ci/run` with an empty HOME) passed on a fresh clone of commit
-45313f3 (run r18's records) in 21.6 minutes at eight threads with nothing
-else running (mutants 275 s). Earlier it took 25.5 minutes on 7cd67dd and
-18.3 minutes on cf24959. It runs 40 tests (model, trunk-layer, view and
+5469f69 (run r19's records) in 19.1 minutes at eight threads with nothing
+else running (mutants 243 s). Earlier it took 21.6 minutes on 45313f3,
+25.5 minutes on 7cd67dd and 18.3 minutes on cf24959. It runs 40 tests (model, trunk-layer, view and
 timing-model checks), lock (not applicable outside the project folder), design, bench,
 coverage, mutants, the four-state check, the flow through placement with
 its layout, constraint and floorplan checks, and `signoff --early`
