@@ -22,10 +22,20 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 # timing repair, at SS and FF (CORNERS)
 # The margins cover the difference between the flow's parasitics and the
 # sign-off extraction. At 15 ps, run r5 missed hold by 3.2 ps on scan
-# inputs. The SRAMs' own 50 ps of hold is in their Liberty view.
-export HOLD_SLACK_MARGIN  = 20
+# inputs. At 20 ps, the tightest endpoints at FF in run r17 lost 15 ps from
+# global route to sign-off, mostly as skew between tree branches with
+# different numbers of buffers, since the estimate gives clock nets up to
+# 1.6 times their extracted capacitance. The SRAMs' own 50 ps of hold is in
+# their Liberty view.
+export HOLD_SLACK_MARGIN  = 35
 export SETUP_SLACK_MARGIN = 5
 export TNS_END_PERCENT    = 100
+# No buffer removal in the setup repair of the tree stage and of global
+# route. In run r19 the repair at global route removed 40 buffers, and two
+# placement buffers' 32 loads came to hang on one BUFx5 at 420 ps of slew,
+# which the swap-only ECO cannot mend and the repair_design ahead of it no
+# longer sees (runs/r19.rst).
+export SKIP_BUFFER_REMOVAL = 1
 
 # routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
