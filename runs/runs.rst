@@ -209,10 +209,19 @@ unless the stage says otherwise. Records of the runs follow the table.
      - 0 (14.79% used)
      - 0 router markers; sign-off ``drc`` pass
      - 124,597 cells in the final database; cell area +3.0% on r18
+   * - r20
+     - flow of r19 with no buffer removal in the setup repair of the tree stage and global route (aa5e3f3), from r18's placement
+     - GDS, views and the whole sign-off run: **SIGNOFF PASS** (``runs/r20.rst``)
+     - +5.5 (sign-off, SS)
+     - 0
+     - +10.8 at FF, +13.6 at SS, +16.7 at TT (sign-off)
+     - 0 (14.79% used)
+     - 0 router markers; sign-off ``drc`` pass
+     - 124,668 cells placed; cell area +3.0% on r18; 58.7%
 
 Records: ``r1-place.rst`` (first full-size placement), ``r2-place.rst``
 (placement of the committed RTL), ``sizing.rst``
 (EVALUATORS), ``function.rst`` (bench, coverage and mutants),
 ``trials-clock.rst`` (clock tree, hold repair and SRAM pin access, trials
 a to g, t1, t2 and run r3), ``r4.rst`` (the frozen RTL through global
-routing), ``r5.rst`` to ``r7.rst``, ``r9.rst``, ``r10.rst``, ``r12.rst`` and ``r15.rst`` (to GDS and the whole sign-off run), ``r13.rst`` (to GDS, timing sign-off only), ``r8.rst`` and ``r14.rst`` (stopped before the end), ``r16.rst`` (the r13 tree with r15's order), ``r15-views.rst`` (the hand-off views of r15), ``r17.rst`` (to GDS, views and the whole sign-off run, every own check passing), ``r17-models.rst`` (the timing models of r17 against the flat block, and their calibration), ``r18.rst`` (the clean rebuild of r17 with the whole sign-off run), ``r19.rst`` (hold margin of 35 ps, failed on slew; the flow went back to r18's).
+routing), ``r5.rst`` to ``r7.rst``, ``r9.rst``, ``r10.rst``, ``r12.rst`` and ``r15.rst`` (to GDS and the whole sign-off run), ``r13.rst`` (to GDS, timing sign-off only), ``r8.rst`` and ``r14.rst`` (stopped before the end), ``r16.rst`` (the r13 tree with r15's order), ``r15-views.rst`` (the hand-off views of r15), ``r17.rst`` (to GDS, views and the whole sign-off run, every own check passing), ``r17-models.rst`` (the timing models of r17 against the flat block, and their calibration), ``r18.rst`` (the clean rebuild of r17 with the whole sign-off run), ``r19.rst`` (hold margin of 35 ps, failed on slew; the flow went back to r18's), ``r20.rst`` (hold margin of 35 ps with no buffer removal, the signed-off run).
