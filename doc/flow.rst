@@ -383,23 +383,27 @@ sign-off, and ``scan_in[2]`` missed hold by 14 ps (``runs/r13.rst``). In
 r15 the ECO found hold at -0.9 ps before its swaps and sign-off +5.1 ps at
 FF.
 
-Timing is then repaired at SS and FF with a hold margin of 20 ps and a setup
+Timing is then repaired at SS and FF with a hold margin of 35 ps and a setup
 margin of 5 ps. The HB delay cells, which the platform's ``*xp*`` pattern
 bars, are freed for hold repair, and a second hold pass runs when the first
 leaves a miss. Repair aims 20% under the slew and capacitance limits
 (``SLEW_MARGIN``, ``CAP_MARGIN``) at every stage, because routed nets came
 out slower than estimated. The tightest endpoints at FF lose 14 to 30 ps of
 hold from the global-route estimate to the extraction (``make hold-probe``,
-``runs/r19.rst``), mostly as skew between tree branches. Run r19 raised
-the margin to 35 ps: hold at FF rose from 3.9 to 8.9 ps for 3% more cell
-area, but the setup repair at global route merged two placement buffers'
-loads onto one net that broke the slew limit, so the margin stays at
-20 ps.
+``runs/r19.rst``), mostly as skew between tree branches; in run r20, 16 to
+31 ps, after the ECO's swaps. With a margin of 20 ps, hold at FF closed with
+3.9 ps in r17 and r18. Run r19 raised the margin to 35 ps: hold at FF rose
+to 8.9 ps for 3% more cell area, but the setup repair at global route
+removed 40 buffers and merged two placement buffers' loads onto one net
+that broke the slew limit after routing. The setup repair of the tree stage
+and of global route therefore removes no buffer (``SKIP_BUFFER_REMOVAL``),
+and with that, run r20 closes hold at FF with 10.8 ps and setup at SS with
+5.5 ps (``runs/r20.rst``).
 
 Each scan input drives the SI pin of its chain's first flop directly,
 through no logic that would absorb a shift of the reference register, and
 the ECO, which only swaps cells, cannot add delay there. After repair,
-each scan input whose paths hold less than twice the flow's margin (40 ps)
+each scan input whose paths hold less than twice the flow's margin (70 ps)
 at SS or FF gets an ``HB4xp67`` between its port and its loads, up to three
 rounds (``pad_port_hold`` in ``flow/lib/skew.tcl``); in r15 one input,
 ``scan_in[0]``, got one (29.4 to 84.1 ps). These paths have hundreds of

@@ -198,7 +198,9 @@ Through a model they start at the ``clk`` pin. A chip-level run that
 checks the block's own budgets therefore adds that register's clock arrival
 to each input delay and takes it from each output delay (``-max`` with the
 late arrival, ``-min`` with the early one). The arrivals below are those of
-run r17, timed from the clock port with the SDC's driving cell:
+run r20, whose views are the committed ones, timed from the clock port with
+the SDC's driving cell (``build/lauerz_tdm/reports/models/flat_*.txt``,
+written by ``make views``):
 
 .. list-table::
    :header-rows: 1
@@ -208,13 +210,13 @@ run r17, timed from the clock port with the SDC's driving cell:
      - Late arrival
      - Early arrival
    * - SS
-     - ``u_demapper.g_evaluator[1].g_used.u_evaluator.metric[8]``
-     - 601.7 ps
-     - 520.2 ps
+     - ``u_pass_control.fifo[5][14]``
+     - 603.9 ps
+     - 521.3 ps
    * - FF
-     - ``u_estimator.written_count[8]``
-     - 366.0 ps
-     - 319.3 ps
+     - ``u_demapper.total_value[2][25]``
+     - 367.7 ps
+     - 320.1 ps
 
 The calibration holds at the budgets' driver and loads of the block's SDC. Away from them the clock-to-output delays follow the slope of
 each output's own driver, and the input arcs do not change with the slew.

@@ -8,59 +8,56 @@ LDPC decoder over one initial pass and two turbo iterations, using centroids
 and ring variances that it estimates from its own decisions. It is one hard
 macro in ASAP7 at 1.0 GHz, with eight fakeram7_2048x39 SRAMs.
 
-**Status: signed off (SIGNOFF PASS) on run r18, and every own check
+**Status: signed off (SIGNOFF PASS) on run r20, and every own check
 passes.** The RTL passes its bench bit-exact against the reference model
-and is frozen (commit 7f8c081). Run r18 is `make signoff` from an empty
-build folder on commit ffefdd4: the flow of ea671c5 takes the full-size
-design to GDS, gives the databases of run r17 byte for byte, and writes the
-hand-off views. The whole sign-off run (signoff 1.6d) passes 29 checks,
-among them `rebuilt`, which finds the committed LEF and the four timing
-models in `views/` equal to the ones built; frozen, antenna, levels and
-faults have nothing to judge, and record was not applicable because the run
-wrote `runs/signoff.csv` (`--record`, unchanged from r17). The project's own
-checks, `check-views` and `check-models` pass on the same database. Setup
-closes with 6.6 ps to spare at SS and hold with 3.9 ps at FF.
-`runs/r17.rst` and `runs/r18.rst` give the figures and `signoff/pending`
-the project's open items. Run r19 raised the flow's hold margin from 20 to
-35 ps and failed sign-off on slew (`runs/r19.rst`). The flow and the views
-went back to r18's, and the ECO stage now stops on such a slew; with that
-stop, `make final` on r18's build gave r18's databases again, byte for byte
-(commit 6cae807 and later).
+and is frozen (commit 7f8c081). Run r20 takes the placement of r18 through
+the flow of commit aa5e3f3 (hold margin 35 ps, no buffer removal in the
+setup repair) to GDS and writes the hand-off views. The whole sign-off run
+(signoff 1.6d, on commit 3a20d8a) passes 29 checks, among them `rebuilt`,
+which finds the committed LEF and the four timing models in `views/` equal
+to the ones built; frozen, antenna, levels and faults have nothing to
+judge, and record was not applicable because the run wrote
+`runs/signoff.csv` (`--record`). The project's own checks, `check-views`
+and `check-models` pass on the same database. Setup closes with 5.5 ps to
+spare at SS and hold with 10.8 ps at FF (r18: 6.6 and 3.9 ps).
+`runs/r20.rst` gives the figures and `signoff/pending` the project's open
+items. r20 was not rebuilt from an empty build folder; its placement is
+that of r18, which was (`runs/r18.rst`), and the stages after it ran once
+at 8 threads, at which the flow has repeated byte for byte so far.
 
-![Final layout, run r17: M2 to M7 and M9, SRAMs along the north and south edges](runs/r17-final.png)
+![Final layout, run r20: M2 to M7 and M9, SRAMs along the north and south edges](runs/r20-final.png)
 
 ## Targets and results
 
 RTL of commit 7f8c081 (frozen). Layout figures come from the sign-off run
-of r17 (`runs/signoff.csv`, written by that run and again, unchanged, by
-r18) unless the run column says otherwise. r18 rebuilt the same databases
-from an empty build folder. Slack is at SS (0.63 V, 100 C) for setup, and at SS, TT
+of r20 (`runs/signoff.csv`, written by that run, and `runs/r20.rst`) unless
+the run column says otherwise. Slack is at SS (0.63 V, 100 C) for setup, and at SS, TT
 and FF for hold, with 5% OCV and extracted parasitics. The SRAMs have a
 typical view only, so every path through them and their power are
 estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup +6.6 ps (TT +180.9, FF +255.0); shift mode +951.5 ps | r17 (`runs/r17.rst`) |
-| Hold | every corner, 8 ps uncertainty | +8.9 ps at SS, +7.2 at TT, +3.9 at FF, both modes | r17 |
-| Port registers | within 5% of the period of the mean arrival | 127 flops within 27.0 ps at SS, 27.0 at TT, 29.0 at FF (sign-off); own check against the port flops' own mean at 30 ps: -21.7 to +22.6 ps at SS, -18.1 to +25.0 at FF, pass | r17 |
-| Clock-pin slew | 60 ps at TT | 48.3 ps, 0 of 16,256 pins over | r17 |
-| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | pass (worst slew 304 ps at FF against 320) | r17 |
-| Routability | no overflow, signals to M7, no router marker | global route overflow 0 (14.52% used); detailed route 0 markers | r17 |
-| Routing rules, DRC, LVS | technology LEF and kit deck clean; GDS equals the database | pass; DRC 0 judged markers (92,124 in stock rules) | r17 |
-| Power | workload activity, 4 mW per SRAM | 88.4 mW (estimate: SRAMs typical only) | r17 |
-| Static IR drop | 3% per rail, 4 mW per SRAM, bumps 50 um apart on M9 | 0.95% on VDD, 1.04% on VSS (estimate: SRAM power as stated) | r17 |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup +5.5 ps (TT +176.6, FF +251.9); shift mode +951.5 ps | r20 (`runs/r20.rst`) |
+| Hold | every corner, 8 ps uncertainty | +13.6 ps at SS, +16.7 at TT, +10.8 at FF, both modes | r20 |
+| Port registers | within 5% of the period of the mean arrival | 127 flops within 31.8 ps at SS, 28.0 at TT, 29.6 at FF (sign-off); own check against the port flops' own mean at 30 ps: -20.2 to +24.1 ps at SS, -17.3 to +23.6 at FF, pass | r20 |
+| Clock-pin slew | 60 ps at TT | 46.3 ps, 0 of 16,256 pins over | r20 |
+| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | pass (worst slew 303 ps at SS against 320) | r20 |
+| Routability | no overflow, signals to M7, no router marker | global route overflow 0 (14.79% used); detailed route 0 markers | r20 |
+| Routing rules, DRC, LVS | technology LEF and kit deck clean; GDS equals the database | pass; DRC 0 judged markers (93,344 in 18 rules that stock blocks break too) | r20 |
+| Power | workload activity, 4 mW per SRAM | 88.7 mW (estimate: SRAMs typical only) | r20 |
+| Static IR drop | 3% per rail, 4 mW per SRAM, bumps 50 um apart on M9 | 0.96% on VDD, 1.07% on VSS (estimate: SRAM power as stated) | r20 |
 | Throughput | `frame_cycles` at most 40,000 | 39,446 | bench, workload run |
-| Bit-exactness | every extrinsic equal to the model | 15 of 15 bench items pass; gate-level runs on the synthesized and final netlists pass | r17 |
-| Netlist to RTL | the command's `rtl` comparison | pass (7 of 7; 38 of 50,985 points by 20,000 random cycles) | r17 |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.4% branches | r17 |
-| Mutants | 85% of 30, 70% of 20 in control | 100%, 95% | r17 |
-| Outline | 4:1 rectangle, 53% starting utilization | core 554.6 x 138.8 um (4.0:1), 53% at the floorplan, 58.1% final | r17 |
-| Cells | about 50,000 (statement of work), 100,000 planned in the limits | 100,127 at synthesis, EVALUATORS 8; 119,518 placed | r17 (`runs/sizing.rst`) |
-| Vt mix | SLVT at most 35% of cells | 8.3% of the final database (9,918 of 119,419 cells) | r17 (`check-final-floorplan`) |
-| Scan | eight chains, every flop but the synchronizer's two | 8 chains of 2,031 or 2,032 flops; shift simulation passes on the final netlist | r17 |
-| Hand-off views | GDS, LEF, SS and FF timing models, netlist, SPEF, SDC | all written by `make views`, `check-views` passes (fast model 0.54 to 0.61 of the slow one's delays); late and early timing models per corner, calibrated to the flat port slack, which `check-models` reproduces through them at the chip level within 0.01 ps (the stock models were optimistic by up to 290 ps); LEF and models committed in `views/`, `rebuilt` passes | r18 (`runs/r18.rst`, `runs/r17-models.rst`); probe of both corners in one session in r15 (`runs/r15-views.rst`) |
-| Clock trunk | M6 with twice the spacing | 3 nets, 25.6, 123.2 and 115.4 um, 94% or more of each on M6, all with the rule | r17 (`make report-trunk`) |
+| Bit-exactness | every extrinsic equal to the model | 15 of 15 bench items pass; gate-level runs on the synthesized and final netlists pass | r20 |
+| Netlist to RTL | the command's `rtl` comparison | pass (7 of 7; 38 of 16,895 register next states by 64 random runs of 20,000 cycles, the rest proved) | r20 |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.4% branches | r20 |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 95% | r20 |
+| Outline | 4:1 rectangle, 53% starting utilization | core 554.6 x 138.8 um (4.0:1), 53% at the floorplan, 58.7% final | r20 |
+| Cells | about 50,000 (statement of work), 100,000 planned in the limits | 100,127 at synthesis, EVALUATORS 8; 124,668 placed | r20 (`runs/sizing.rst`) |
+| Vt mix | SLVT at most 35% of cells | 8.0% of the final database (9,943 of 124,569 cells) | r20 (`check-final-floorplan`) |
+| Scan | eight chains, every flop but the synchronizer's two | 8 chains of 2,031 or 2,032 flops; shift simulation passes on the final netlist | r20 |
+| Hand-off views | GDS, LEF, SS and FF timing models, netlist, SPEF, SDC | all written by `make views`, `check-views` passes (fast model 0.54 to 0.61 of the slow one's delays); late and early timing models per corner, calibrated to the flat port slack, which `check-models` reproduces through them at the chip level within 0.01 ps (the stock models were optimistic by up to 290 ps); LEF and models committed in `views/`, `rebuilt` passes | r20 (`runs/r20.rst`; the calibration in `runs/r17-models.rst`); probe of both corners in one session in r15 (`runs/r15-views.rst`) |
+| Clock trunk | M6 with twice the spacing | 3 nets, 25.6, 123.2 and 115.3 um, 94% or more of each on M6, all with the rule | r20 (`make report-trunk`) |
 
 ## Closed and open
 
@@ -75,30 +72,39 @@ Closed:
   S10), clock gates, scan chains, clock tree with the trunk on M6,
   far-register clock buffers, port-clock balancing and a scripted
   swap-only timing ECO.
-- The whole sign-off run passes on r17 (SIGNOFF PASS), as it did on r15,
-  and on r18, which rebuilt r17's databases byte for byte from an empty
+- The whole sign-off run passes on r20 (SIGNOFF PASS), as it did on r15,
+  r17 and r18, which rebuilt r17's databases byte for byte from an empty
   build folder (`runs/r18.rst`).
+- Hold margin at FF: with a hold margin of 20 ps in the flow, r17 and r18
+  closed hold at FF with 3.9 ps, because the tightest endpoints lose 14 to
+  30 ps from the global-route estimate to the extraction (`make
+  hold-probe`). Run r19's margin of 35 ps broke the slew limit on one net
+  that the setup repair had merged (`runs/r19.rst`). The flow now keeps
+  the margin of 35 ps, lets the setup repair remove no buffer, and the ECO
+  stops on a slew over Liberty's limit. Run r20 closes hold with 10.8 ps
+  at FF, 13.6 at SS and 16.7 at TT, for 3.0% more cell area and 1.1 ps
+  less setup slack at SS than r18 (`runs/r20.rst`).
 - Hold at the scan inputs, open since r12: the tree stage now reads the
   SDC once the clock nets are final, so the port budgets' reference
   register is the one the sign-off command takes (`runs/r13.rst`), and
   clock gates stay where the tree put them.
 - Clock-pin slew, open since r9: split clock nets drive buffers only and
-  route on the clock layers (`runs/r14.rst`); 48.3 ps at TT in r17.
+  route on the clock layers (`runs/r14.rst`); 46.3 ps at TT in r20.
 - The clock-layer setting sits in `config.mk`, an input of the floorplan
   stage that stores it.
 - Own port-skew check, failed on r15 at SS: the tree stage now brings the
-  port flops to within 15 ps of their mean on the estimate, and on r17 they
-  lie from -21.7 to +22.6 ps of it after routing (`runs/r17.rst`).
-- Setup margin: the ECO may take twenty rounds, and r17 closes setup with
-  6.6 ps at SS in four of them (2.1 ps on r15).
-- Own checks on the final database of r17: port skew at SS and FF, scan
+  port flops to within 15 ps of their mean on the estimate, and on r20 they
+  lie from -20.2 to +24.1 ps of it at SS after routing (`runs/r20.rst`).
+- Setup margin: the ECO may take twenty rounds, and r20 closes setup with
+  5.5 ps at SS in seven of them (r17 6.6 ps in four, r15 2.1 ps).
+- Own checks on the final database of r20: port skew at SS and FF, scan
   shift through all eight chains, the four-state reset run, floorplan and
   SLVT share, trunk layers and rule.
 - Hand-off views (`make views`): GDS, LEF abstract, Liberty timing models
   at SS and FF, each written in a session with only its own corner loaded,
   netlist, SPEF and the SDC of both modes, checked against each other by
-  `check-views` (`runs/r15-views.rst`, `runs/r17.rst`,
-  `doc/integration.rst`). The LEF and the models of r17 are committed in
+  `check-views` (`runs/r15-views.rst`, `runs/r17.rst`, `runs/r20.rst`,
+  `doc/integration.rst`). The LEF and the models of r20 are committed in
   `views/`, and the sign-off command's `rebuilt` check compares them with
   the built ones.
 - Timing models at the chip level: the stock writer leaves out the block's
@@ -107,15 +113,15 @@ Closed:
   (`runs/r17-models.rst`). Each model is now calibrated to the flat port
   slack, with an early model per corner for hold, and `check-models` times
   every port through the models within 1 ps of the flat block (0.01 ps on
-  r17 and r18).
+  r17, r18 and r20).
 
 Open (also in `signoff/pending` where they are items of the project's own):
-- Hold at FF closes with 3.9 ps on `scan_in[2]`, whose path runs straight
-  to an SI pin; the ECO found no cell on it to slow down. The twenty
-  tightest endpoints at FF lose 14 to 30 ps from the global-route estimate
-  to the extraction (`make hold-probe`). Run r19's margin of 35 ps gave
-  8.9 ps at FF and 7.2 ps at SS, for 3% more cell area, but left one net at
-  420 ps of slew, which the swap-only ECO cannot mend (`runs/r19.rst`).
+- The flow's parasitic estimate still gives clock nets up to 1.6 times
+  their extracted capacitance, and the hold margin of 35 ps covers the
+  resulting loss (16 to 31 ps on r20's tightest twenty endpoints at FF,
+  after the ECO's swaps) rather than correcting it. A slew that only a
+  resize could mend on the routed database stops the ECO; the flow has no
+  routed-database resize with its own rerouting.
 - The port-clock balancing moves a late flop only onto a buffer within
   20 um. When no late flop may move, as in run r8, it cannot reach its
   window; in r17 the late side stayed at +24.9 ps on the estimate.
@@ -131,7 +137,7 @@ Open (also in `signoff/pending` where they are items of the project's own):
   line 48) cannot be seen at the ports. The four-state check catches it,
   but the command's mutant run does not run that check, so the mutant
   survives there whenever it is drawn (`runs/function.rst`; survivor 107
-  in the runs of r15, r17 and r18).
+  in the runs of r15, r17, r18 and r20).
 - The cell count is twice the statement of work's estimate (`runs/sizing.rst`).
 - The calibrated timing models match the flat block at the SDC's drivers
   and loads. Away from them they follow the slope of each output's driver,
