@@ -170,8 +170,54 @@ r20 passes sign-off with hold at FF at 10.8 ps instead of 3.9 ps, and setup
 at SS at 5.5 ps instead of 6.6 ps, for 3.0% more cell area. The smallest
 margin of either kind rises from 3.9 to 5.5 ps. The flow of r20 and its
 views become the project's, and r20 replaces r18 as the signed-off run.
-r20 was not rebuilt from an empty build folder: its placement is r18's,
-which r18 rebuilt byte for byte from one, and the stages after it ran once,
-at 8 threads.
+Rebuild from an empty build folder
+----------------------------------
+
+After the merge, ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` ran in a
+fresh clone of commit 912dd12 whose ``build/`` pointed to an empty folder.
+For its first 31 minutes CI ran beside it at eight threads. Every result
+equals r20's except the global-route database (SHA-1 of each file, first 12
+digits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - r20
+     - rebuild
+   * - ``1_synth.odb``, ``2_floorplan.odb``
+     - 7a4331411165, 0d7f2ec3ebd0
+     - equal
+   * - ``3_place.odb``
+     - 52958bad871c
+     - equal
+   * - ``4_cts.odb``
+     - 66e3b91ebafe
+     - equal
+   * - ``5_1_grt.odb``
+     - 609b0dc3a46d
+     - 2db35f8ec51a (36 bytes shorter)
+   * - ``5_2_route.odb`` (router)
+     - a3885e79ca9e
+     - equal
+   * - ``5_route.odb`` (after the ECO)
+     - 6a55b52b06cd
+     - equal
+   * - ``6_final.odb``, ``6_final.v``
+     - 953ff8af903d, 1aca710cd617
+     - equal
+
+The two global-route databases first differ in one count of an internal
+list (4,080 against 4,081 entries), after which the rest of the file is
+shifted. Their DEF and route guides, written by ``write_def`` and
+``write_guides``, are equal byte for byte, and the stage logs differ only
+in run times; the cause was not found. The router then gave the same
+database from both. The SPEF differs only in its ``*DATE`` line, and the
+GDS, at equal size, only in the date records of the library and of its 263
+structures (compared record by record). ``make views`` wrote a LEF and four
+timing models equal to those committed in ``views/``; ``check-views`` and
+``check-models`` passed. The rebuild was stopped after its own checks,
+before its sign-off run, to land within the session; its databases are
+those that r20's sign-off run judged.
 
 .. image:: r20-final.png

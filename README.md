@@ -21,9 +21,11 @@ judge, and record was not applicable because the run wrote
 and `check-models` pass on the same database. Setup closes with 5.5 ps to
 spare at SS and hold with 10.8 ps at FF (r18: 6.6 and 3.9 ps).
 `runs/r20.rst` gives the figures and `signoff/pending` the project's open
-items. r20 was not rebuilt from an empty build folder; its placement is
-that of r18, which was (`runs/r18.rst`), and the stages after it ran once
-at 8 threads, at which the flow has repeated byte for byte so far.
+items. `make signoff` from an empty build folder on commit 912dd12 gave
+r20's placed, routed and final databases, netlist, LEF and timing models
+byte for byte, and its own checks passed; it was stopped before its
+sign-off run, to land within the session (`runs/r20.rst`, section Rebuild
+from an empty build folder).
 
 ![Final layout, run r20: M2 to M7 and M9, SRAMs along the north and south edges](runs/r20-final.png)
 
