@@ -217,7 +217,7 @@ GDS, at equal size, only in the date records of the library and of its 263
 structures (compared record by record). ``make views`` wrote a LEF and four
 timing models equal to those committed in ``views/``; ``check-views`` and
 ``check-models`` passed. The rebuild was stopped after its own checks,
-before its sign-off run, to land within the session; its databases are
+before its sign-off run, for time; its databases are
 those that r20's sign-off run judged.
 
 .. image:: r20-final.png

@@ -24,7 +24,7 @@ spare at SS and hold with 10.8 ps at FF (r18: 6.6 and 3.9 ps).
 items. `make signoff` from an empty build folder on commit 912dd12 gave
 r20's placed, routed and final databases, netlist, LEF and timing models
 byte for byte, and its own checks passed; it was stopped before its
-sign-off run, to land within the session (`runs/r20.rst`, section Rebuild
+sign-off run for time (`runs/r20.rst`, section Rebuild
 from an empty build folder).
 
 ![Final layout, run r20: M2 to M7 and M9, SRAMs along the north and south edges](runs/r20-final.png)
