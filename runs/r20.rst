@@ -217,7 +217,15 @@ GDS, at equal size, only in the date records of the library and of its 263
 structures (compared record by record). ``make views`` wrote a LEF and four
 timing models equal to those committed in ``views/``; ``check-views`` and
 ``check-models`` passed. The rebuild was stopped after its own checks,
-before its sign-off run, for time; its databases are
-those that r20's sign-off run judged.
+before its sign-off run, for time. Later that run was made on
+the rebuild's folder (``make signoff-run NUM_CORES=8`` in the same clone,
+signoff 1.6d, 34 minutes with nothing else running): **SIGNOFF PASS**, 29
+checks passed, not applicable lock (the clone has no locked limits beside
+it to compare), frozen, antenna, levels and faults. Its ``record`` check
+found its main figures within 2% of the committed ``runs/signoff.csv`` (16
+of 16), and its ``figures:`` line is r20's, character for character (section
+Sign-off run above).
+So ``make signoff`` on 912dd12 from an empty folder reaches the same
+verdict on the same databases, in two sittings.
 
 .. image:: r20-final.png

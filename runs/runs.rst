@@ -211,7 +211,7 @@ unless the stage says otherwise. Records of the runs follow the table.
      - 124,597 cells in the final database; cell area +3.0% on r18
    * - r20
      - flow of r19 with no buffer removal in the setup repair of the tree stage and global route (aa5e3f3), from r18's placement
-     - GDS, views and the whole sign-off run: **SIGNOFF PASS**; rebuilt from an empty build folder on 912dd12 to the views and own checks with the same databases (``runs/r20.rst``)
+     - GDS, views and the whole sign-off run: **SIGNOFF PASS**; rebuilt from an empty build folder on 912dd12 with the same databases, views and own checks, and its own sign-off run also **SIGNOFF PASS** (``runs/r20.rst``)
      - +5.5 (sign-off, SS)
      - 0
      - +10.8 at FF, +13.6 at SS, +16.7 at TT (sign-off)

@@ -23,9 +23,9 @@ spare at SS and hold with 10.8 ps at FF (r18: 6.6 and 3.9 ps).
 `runs/r20.rst` gives the figures and `signoff/pending` the project's open
 items. `make signoff` from an empty build folder on commit 912dd12 gave
 r20's placed, routed and final databases, netlist, LEF and timing models
-byte for byte, and its own checks passed; it was stopped before its
-sign-off run for time (`runs/r20.rst`, section Rebuild
-from an empty build folder).
+byte for byte, and its own checks passed; its sign-off run, made in a
+second sitting on that rebuild's folder, gave SIGNOFF PASS with r20's
+figures (`runs/r20.rst`, section Rebuild from an empty build folder).
 
 ![Final layout, run r20: M2 to M7 and M9, SRAMs along the north and south edges](runs/r20-final.png)
 
@@ -74,7 +74,8 @@ Closed:
   S10), clock gates, scan chains, clock tree with the trunk on M6,
   far-register clock buffers, port-clock balancing and a scripted
   swap-only timing ECO.
-- The whole sign-off run passes on r20 (SIGNOFF PASS), as it did on r15,
+- The whole sign-off run passes on r20 (SIGNOFF PASS), and again on the
+  rebuild of r20 from an empty build folder, as it did on r15,
   r17 and r18, which rebuilt r17's databases byte for byte from an empty
   build folder (`runs/r18.rst`).
 - Hold margin at FF: with a hold margin of 20 ps in the flow, r17 and r18
