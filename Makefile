@@ -193,7 +193,7 @@ report-timing:
 FINAL_ODB  ?= $(RESULTS)/6_final.odb
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: clock-probe hold-probe report-trunk signoff signoff-run own-checks check-port-skew check-final-floorplan four-state scan-shift bump-sources
+.PHONY: clock-probe hold-probe clock-rc-probe report-trunk signoff signoff-run own-checks check-port-skew check-final-floorplan four-state scan-shift bump-sources
 
 # the views go first: the sign-off command compares them with the committed ones
 signoff: final
@@ -245,6 +245,20 @@ hold-probe:
 	    PROBE_REPORT=$(HOLD_PROBE)/$$stage.txt CHECK_SDC=constraints/lauerz_tdm_func.sdc || exit 1; \
 	done
 	head -50 $(HOLD_PROBE)/final.txt $(HOLD_PROBE)/grt.txt
+
+# clock arrival and wire delay at one corner (FF unless PROBE_CORNER=slow) on
+# the global-route estimate against the final extraction, at every pin of
+# every clock net (a probe, judges nothing)
+CLOCK_RC_PROBE = $(abspath $(WORK)/reports/clock_rc_probe)
+PROBE_CORNER ?= fast
+clock-rc-probe:
+	mkdir -p $(CLOCK_RC_PROBE)
+	for stage in grt final; do \
+	  $(ORFS) run RUN_SCRIPT=scripts/clock_rc_probe.tcl RUN_LOG_NAME_STEM=clock_rc_probe_$${stage}_$(PROBE_CORNER) \
+	    PROBE_STAGE=$$stage PROBE_CORNER=$(PROBE_CORNER) PROBE_REPORT=$(CLOCK_RC_PROBE)/$${stage}_$(PROBE_CORNER).txt \
+	    CHECK_SDC=constraints/lauerz_tdm_func.sdc || exit 1; \
+	done
+	python3 scripts/clock_rc_compare.py $(CLOCK_RC_PROBE)/grt_$(PROBE_CORNER).txt $(CLOCK_RC_PROBE)/final_$(PROBE_CORNER).txt
 
 # an estimate of static drop for comparing grids; PROBE_PDN rebuilds the grid
 PROBE_PDN ?=

@@ -391,7 +391,11 @@ leaves a miss. Repair aims 20% under the slew and capacitance limits
 out slower than estimated. The tightest endpoints at FF lose 14 to 30 ps of
 hold from the global-route estimate to the extraction (``make hold-probe``,
 ``runs/r19.rst``), mostly as skew between tree branches; in run r20, 16 to
-31 ps, after the ECO's swaps. With a margin of 20 ps, hold at FF closed with
+31 ps, after the ECO's swaps. ``make clock-rc-probe`` times every clock pin
+both ways: on r20 the estimate puts the register and SRAM clock pins 1.1
+to 48.6 ps late at FF, most of it common through the trunk, but one BUFx8
+branch of the register tree with twelve loads is 9 to 14 ps slower
+extracted than estimated (``runs/r20.rst``, section Clock estimate probe). With a margin of 20 ps, hold at FF closed with
 3.9 ps in r17 and r18. Run r19 raised the margin to 35 ps: hold at FF rose
 to 8.9 ps for 3% more cell area, but the setup repair at global route
 removed 40 buffers and merged two placement buffers' loads onto one net

@@ -163,6 +163,68 @@ The final figures include the ECO's 148 swaps, most of them to faster
 cells for setup, so the loss is not the estimate's error alone; the probe
 does not separate the two.
 
+Clock estimate probe
+--------------------
+
+``make clock-rc-probe NUM_CORES=4`` (``scripts/clock_rc_probe.tcl`` and
+``scripts/clock_rc_compare.py``, added after the run) times every pin of the
+3,303 clock nets on the global-route database with the flow's estimate and
+on the final database with its SPEF, each corner in a session of its own,
+and sets them side by side. On r20's databases:
+
+.. code-block:: text
+
+   corner  register and SRAM clock pins:        loads of the first branch
+           arrival, estimate minus extraction   (net12257), the same
+   FF      median +27.4 ps, +1.1 to +48.6 ps    +12.4 to +14.5 ps
+           (range 47.5 ps)
+   SS      median +43.0 ps, +8.1 to +70.7 ps    +17.9 to +19.9 ps
+           (range 62.7 ps)
+
+   FF, wire delay (driver output to load), estimate minus extraction:
+   median +0.3 ps, -13.7 to +18.5 ps over 20,582 loads
+   error  estimate  extracted  slew est/ext  fanout  net  load
+   -13.7     40.5       54.3  127.1/165.9      12  clknet_3_7_0_clk_regs  clkbuf_leaf_29_clk_regs/A
+   -13.6     40.1       53.7  126.1/164.6      12  clknet_3_7_0_clk_regs  clkbuf_leaf_26_clk_regs/A
+    -9.4     32.7       42.1  108.6/135.0      12  clknet_3_7_0_clk_regs  clkbuf_leaf_22_clk_regs/A
+    -7.7     16.0       23.7   54.4/ 75.8       4  clknet_1_1_0__092895_  clock_split_592/A
+
+   FF, clock nets with the highest extracted load slew (first five of ten):
+    slew  estimate  fanout  driver  net
+   169.1     197.0       2  BUFx12f_ASAP7_75t_L  clknet_leaf_69_clk
+   165.9     127.1      12  BUFx8_ASAP7_75t_L  clknet_3_7_0_clk_regs
+   148.3     171.9      13  BUFx8_ASAP7_75t_L  clknet_3_1_0_clk_regs
+   125.5     126.0      13  BUFx8_ASAP7_75t_L  clknet_2_1_0__092946_
+   123.2     129.5      14  BUFx8_ASAP7_75t_L  clknet_3_5_0_clk_regs
+
+The estimate makes the whole tree late, and much of that is common to
+every pin: at FF the trunk from the clock port to the first branch is 12 to
+15 ps slower on the estimate than extracted, and each further net differs
+by a median of 0.3 ps, so pins behind more levels gather more.
+Against that common error, one net of the register tree runs the other
+way: ``clknet_3_7_0_clk_regs``, a BUFx8 at (286.5, 80.7) um driving eleven
+BUFx12f leaf buffers and a dummy load, eight of them 28 to 35 um north, is
+9 to 14 ps slower extracted than estimated, with 166 ps of slew at its far
+loads at FF against 127 ps estimated (181 ps at SS; Liberty's limit is 320
+ps). Seven other BUFx8 nets of the register tree and of one gated tree
+reach 104 to 148 ps of slew at FF, where the estimate gives about as much
+or more, and the two prior-store SRAM clock nets 103 and 169 ps. The
+SRAM clock pins are the latest on the estimate (up to 48.6 ps at FF). So the
+skew that the estimate gets wrong spans 47.5 ps at FF, and the hold repair
+at global route works from it.
+
+For the tightest hold endpoint at FF, ``u_seed_table.seed_q[380]/SI``
+launched from ``u_estimator.point_count[21][12]``, the probe's reports put
+the capture clock pin 18.1 ps late on the estimate and the launch clock pin
+25.7 ps,
+so 7.6 ps of its 26.9 ps loss (section Hold probe) is clock skew; the rest
+lies in the data path's estimate and in the ECO's swaps, which this probe
+does not time. A remedy, not tried, is to size the register tree's BUFx8
+branch buffers by level after the tree is built (or to have the tree
+builder cap their loads), and to find why the trunk is estimated slow (its
+rule's wider spacing is one candidate, not checked); either needs a run
+from the tree stage.
+
 Outcome
 -------
 

@@ -131,3 +131,43 @@ def test_calibration_shifts_each_arc(tmp_path):
     assert late_view["pins"]["rst_n"]["arcs"][("setup_rising", "clk")]["rise_constraint"] == [-170.0]
     assert late_view["pins"]["dout"]["arcs"][("rising_edge", "clk")]["cell_rise"] == [770.0, 810.0]
     assert early_view["pins"]["dout"]["arcs"][("rising_edge", "clk")]["cell_rise"] == [710.0, 750.0]
+
+
+RC_CASES = ROOT / "tests" / "cases" / "clock_rc"
+
+
+def clock_rc_compare(grt, final):
+    return subprocess.run(
+        [sys.executable, str(ROOT / "scripts" / "clock_rc_compare.py"), str(grt), str(final)],
+        capture_output=True, text=True)
+
+
+def test_clock_rc_compare_reports_the_slow_net():
+    result = clock_rc_compare(RC_CASES / "grt.txt", RC_CASES / "final.txt")
+    assert result.returncode == 0, result.stderr
+    lines = result.stdout.splitlines()
+    assert "2 register and SRAM clock pins" in lines[0]
+    assert "median -3.8, -4.5 to -3.0 ps" in lines[1]
+    fastest = lines[lines.index("  error  estimate  extracted  slew est/ext  fanout  net  load") + 1]
+    assert fastest.split()[0] == "-8.0" and "clknet_0" in fastest
+    slowest = lines[lines.index("  slew  estimate  fanout  driver  net") + 1]
+    assert slowest.split() == ["40.0", "30.0", "1", "BUFx8_ASAP7_75t_L", "clknet_0"]
+
+
+def test_clock_rc_compare_unparsed_line_fails(tmp_path):
+    bad = tmp_path / "final.txt"
+    bad.write_text((RC_CASES / "final.txt").read_text().replace("66.500", "n/a"))
+    result = clock_rc_compare(RC_CASES / "grt.txt", bad)
+    assert result.returncode != 0 and "unparsed" in result.stderr
+
+
+def test_clock_rc_compare_different_pins_fail(tmp_path):
+    short = tmp_path / "final.txt"
+    short.write_text("".join((RC_CASES / "final.txt").read_text().splitlines(True)[:-1]))
+    result = clock_rc_compare(RC_CASES / "grt.txt", short)
+    assert result.returncode != 0 and "different clock pins" in result.stderr
+
+
+def test_clock_rc_compare_missing_report_fails(tmp_path):
+    result = clock_rc_compare(RC_CASES / "grt.txt", tmp_path / "none.txt")
+    assert result.returncode != 0

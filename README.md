@@ -119,10 +119,16 @@ Closed:
   r17, r18 and r20).
 
 Open (also in `signoff/pending` where they are items of the project's own):
-- The flow's parasitic estimate still gives clock nets up to 1.6 times
-  their extracted capacitance, and the hold margin of 35 ps covers the
-  resulting loss (16 to 31 ps on r20's tightest twenty endpoints at FF,
-  after the ECO's swaps) rather than correcting it. A slew that only a
+- The flow's parasitic estimate still gets the clock tree wrong, and the
+  hold margin of 35 ps covers the resulting loss (16 to 31 ps on r20's
+  tightest twenty endpoints at FF, after the ECO's swaps) rather than
+  correcting it. On r20, `make clock-rc-probe` finds every register and
+  SRAM clock pin 1.1 to 48.6 ps late on the estimate at FF (8.1 to 70.7 at
+  SS), mostly in common through the trunk, while one BUFx8 branch of the
+  register tree with twelve loads is 9 to 14 ps slower extracted than
+  estimated and reaches 166 ps of slew at FF (181 at SS); a sizing of those
+  branch buffers has not been tried (`runs/r20.rst`, section Clock
+  estimate probe). A slew that only a
   resize could mend on the routed database stops the ECO; the flow has no
   routed-database resize with its own rerouting.
 - The port-clock balancing moves a late flop only onto a buffer within
@@ -161,6 +167,7 @@ with pytest and numpy.
     make check-models       # the timing models at the chip level against the flat block, at SS and FF
     make clock-probe        # clock-pin slew at TT on the tree stage's database (a probe; judges nothing)
     make hold-probe         # the tightest hold endpoints at FF, global-route estimate against extraction (a probe)
+    make clock-rc-probe     # every clock pin at FF (PROBE_CORNER=slow: SS), global-route estimate against extraction (a probe)
     python3 model/gen_vectors.py        # regenerate tests/cases from the model
     signoff run signoff/lauerz_tdm.toml --only lock,design,bench --out build/signoff-bench
 
@@ -170,8 +177,8 @@ empty-folder rebuild of r20 running beside it at eight more threads on 15
 cores (mutants 354 s). With nothing else running it passed on 5469f69 in
 19.1 minutes (mutants 243 s); what CI runs has not changed since then, as
 the flow's changes of r20 lie after placement. Earlier it took 21.6 minutes on 45313f3,
-25.5 minutes on 7cd67dd and 18.3 minutes on cf24959. It runs 40 tests (model, trunk-layer, view and
-timing-model checks), lock (not applicable outside the project folder), design, bench,
+25.5 minutes on 7cd67dd and 18.3 minutes on cf24959. It runs 44 tests (model, trunk-layer, view,
+timing-model and clock-probe comparison checks), lock (not applicable outside the project folder), design, bench,
 coverage, mutants, the four-state check, the flow through placement with
 its layout, constraint and floorplan checks, and `signoff --early`
 (placement, sdc, constrained, exceptions). CI does not run the tree stage
