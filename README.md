@@ -172,11 +172,11 @@ with pytest and numpy.
     signoff run signoff/lauerz_tdm.toml --only lock,design,bench --out build/signoff-bench
 
 `make ci` (`.ci/run` with an empty HOME) passed on a fresh clone of commit
-912dd12 (run r20 merged) in 31.1 minutes at eight threads, with the
-empty-folder rebuild of r20 running beside it at eight more threads on 15
-cores (mutants 354 s). With nothing else running it passed on 5469f69 in
-19.1 minutes (mutants 243 s); what CI runs has not changed since then, as
-the flow's changes of r20 lie after placement. Earlier it took 21.6 minutes on 45313f3,
+76b1cb6 (the clock estimate probe's four tests added) in 23.0 minutes at
+eight threads, with the tree stage of a flow run beside it at eight more
+threads on 15 cores (mutants 285 s). On 912dd12 it took 31.1 minutes
+beside the empty-folder rebuild of r20, and with nothing else running it
+passed on 5469f69 in 19.1 minutes (mutants 243 s). Earlier it took 21.6 minutes on 45313f3,
 25.5 minutes on 7cd67dd and 18.3 minutes on cf24959. It runs 44 tests (model, trunk-layer, view,
 timing-model and clock-probe comparison checks), lock (not applicable outside the project folder), design, bench,
 coverage, mutants, the four-state check, the flow through placement with
