@@ -218,10 +218,19 @@ unless the stage says otherwise. Records of the runs follow the table.
      - 0 (14.79% used)
      - 0 router markers; sign-off ``drc`` pass
      - 124,668 cells placed; cell area +3.0% on r18; 58.7%
+   * - r21
+     - flow of r20 with the tree's branch levels on BUFx12f (38d7e38, branch ``branch-size``, not merged), from r18's placement
+     - GDS, views and the whole sign-off run: **SIGNOFF FAIL** on port skew, ``u_prior_store.in_sof`` 52.8 ps from the mean at SS (``runs/r21.rst``)
+     - +5.5 (sign-off, SS)
+     - 0
+     - +11.6 at FF, +29.5 at SS, +23.5 at TT (sign-off)
+     - 0 (14.76% used)
+     - 0 router markers; sign-off ``drc`` pass
+     - 123,224 cells placed; cell area -0.7% on r20
 
 Records: ``r1-place.rst`` (first full-size placement), ``r2-place.rst``
 (placement of the committed RTL), ``sizing.rst``
 (EVALUATORS), ``function.rst`` (bench, coverage and mutants),
 ``trials-clock.rst`` (clock tree, hold repair and SRAM pin access, trials
 a to g, t1, t2 and run r3), ``r4.rst`` (the frozen RTL through global
-routing), ``r5.rst`` to ``r7.rst``, ``r9.rst``, ``r10.rst``, ``r12.rst`` and ``r15.rst`` (to GDS and the whole sign-off run), ``r13.rst`` (to GDS, timing sign-off only), ``r8.rst`` and ``r14.rst`` (stopped before the end), ``r16.rst`` (the r13 tree with r15's order), ``r15-views.rst`` (the hand-off views of r15), ``r17.rst`` (to GDS, views and the whole sign-off run, every own check passing), ``r17-models.rst`` (the timing models of r17 against the flat block, and their calibration), ``r18.rst`` (the clean rebuild of r17 with the whole sign-off run), ``r19.rst`` (hold margin of 35 ps, failed on slew; the flow went back to r18's), ``r20.rst`` (hold margin of 35 ps with no buffer removal, the signed-off run).
+routing), ``r5.rst`` to ``r7.rst``, ``r9.rst``, ``r10.rst``, ``r12.rst`` and ``r15.rst`` (to GDS and the whole sign-off run), ``r13.rst`` (to GDS, timing sign-off only), ``r8.rst`` and ``r14.rst`` (stopped before the end), ``r16.rst`` (the r13 tree with r15's order), ``r15-views.rst`` (the hand-off views of r15), ``r17.rst`` (to GDS, views and the whole sign-off run, every own check passing), ``r17-models.rst`` (the timing models of r17 against the flat block, and their calibration), ``r18.rst`` (the clean rebuild of r17 with the whole sign-off run), ``r19.rst`` (hold margin of 35 ps, failed on slew; the flow went back to r18's), ``r20.rst`` (hold margin of 35 ps with no buffer removal, the signed-off run), ``r21.rst`` (the tree's branch levels on BUFx12f, failed on port skew, not adopted).

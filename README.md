@@ -25,7 +25,10 @@ items. `make signoff` from an empty build folder on commit 912dd12 gave
 r20's placed, routed and final databases, netlist, LEF and timing models
 byte for byte, and its own checks passed; its sign-off run, made in a
 second sitting on that rebuild's folder, gave SIGNOFF PASS with r20's
-figures (`runs/r20.rst`, section Rebuild from an empty build folder).
+figures (`runs/r20.rst`, section Rebuild from an empty build folder). A
+later trial, run r21 (the clock tree's branch levels on BUFx12f), failed
+sign-off on one port register's clock arrival and was not adopted
+(`runs/r21.rst`).
 
 ![Final layout, run r20: M2 to M7 and M9, SRAMs along the north and south edges](runs/r20-final.png)
 
@@ -126,14 +129,21 @@ Open (also in `signoff/pending` where they are items of the project's own):
   SRAM clock pin 1.1 to 48.6 ps late on the estimate at FF (8.1 to 70.7 at
   SS), mostly in common through the trunk, while one BUFx8 branch of the
   register tree with twelve loads is 9 to 14 ps slower extracted than
-  estimated and reaches 166 ps of slew at FF (181 at SS); a sizing of those
-  branch buffers has not been tried (`runs/r20.rst`, section Clock
-  estimate probe). A slew that only a
+  estimated and reaches 166 ps of slew at FF (181 at SS) (`runs/r20.rst`,
+  section Clock estimate probe). Run r21 gave the tree's branch levels
+  BUFx12f (branch `branch-size`, not merged): the worst branch slew fell to
+  146 ps at FF and hold rose by 16 ps at SS and 7 at TT, but the tightest
+  FF endpoints lost as much hold as before (15 to 30 ps), hold at FF rose
+  by 0.8 ps only, and sign-off failed on port skew (next item;
+  `runs/r21.rst`). A slew that only a
   resize could mend on the routed database stops the ECO; the flow has no
   routed-database resize with its own rerouting.
 - The port-clock balancing moves a late flop only onto a buffer within
   20 um. When no late flop may move, as in run r8, it cannot reach its
-  window; in r17 the late side stayed at +24.9 ps on the estimate.
+  window; in r17 and r20 the late side stayed at +24.9 ps on the estimate,
+  and in r21, with a faster tree, at +52.8 ps, which left
+  `u_prior_store.in_sof` 52.8 ps after the mean at SS in sign-off (50 ps
+  allowed).
 - The kit's SRAM abstract has no access point on a turned macro. The layout
   uses an abstract with an M5 square added on each pin (design review S7),
   and SRAM bit 0 is left unused; a memory view must confirm the M5 landing.
