@@ -55,7 +55,7 @@
       "+test=psk8",
       "+test=apsk16",
       "+test=stall_random +seed=1",
-      "+test=stall_long",
+      "+test=stall_long +case=rounding",
       "+test=config_change",
       "+test=noiseless",
       "+test=prior_framing",

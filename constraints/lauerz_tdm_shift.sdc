@@ -1,6 +1,9 @@
 create_clock -name clk -period 10000 [get_ports clk]
 
-# shift mode: every scan flop takes its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# Test mode. scan_en is left free, so that both of its values are timed at
+# this mode's period: high while the chains shift, low in the capture cycle
+# between two shifts. Its paths to the scan enable of every scan flop, the
+# test enable of every clock gate and the SRAM enable gates are timed from the
+# 500 ps input budget of the scan ports.
 
 source constraints/lauerz_tdm_ports.sdc

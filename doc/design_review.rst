@@ -154,9 +154,11 @@ interface specification or the integration notes.
        update also biased every coefficient downward at large steps.
      - medium
      - The reference is the configured seed of the label, held from the
-       packet that configured the frame. The update is rounded half up
-       instead of shifted. With both, the same eight frames stay at an
-       error of 0.030 to 0.032.
+       packet that configured the frame. The update is rounded to nearest,
+       with ties away from zero, instead of shifted. With both, and the
+       update rounded half up, the same eight frames stayed at an error of
+       0.030 to 0.032; the experiment was not repeated with ties away from
+       zero.
      - Model experiment over eight 32APSK frames (run by hand, not in the
        test suite); every bench run checks the reference bit-exactly.
    * - S6

@@ -415,7 +415,9 @@ picoseconds of setup to spare in both modes.
 
 The flow SDC leaves ``scan_en`` free, so that hold is repaired on the shift
 paths, and gives its paths ten periods for setup. ``scan_en`` changes only
-while shifting at 100 MHz, and mode shift times the same paths at 10 ns.
+while shifting at 100 MHz. Sign-off mode shift leaves it free as well and
+times the same paths at 10 ns, from the 500 ps input budget of the scan
+ports; mode func holds it at 0.
 
 Scan outputs
 ------------

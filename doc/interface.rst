@@ -319,8 +319,9 @@ word, the demapper computes the LLRs of each data symbol, and the estimator
 gathers statistics that update the centroid table after the pass.
 
 Notation. ``>>`` is an arithmetic shift right (floor). ``sat(a, n)`` clamps
-``a`` to plus or minus ``n``. ``rnd(a, k)`` is ``(a + 2^(k-1)) >> k``, rounding
-half up. ``div(a, b)`` for ``b > 0`` is the quotient rounded to nearest with
+``a`` to plus or minus ``n``. ``rnd(a, k)`` rounds ``a / 2^k`` to nearest with ties
+away from zero: ``(a + 2^(k-1)) >> k`` for ``a >= 0``, ``(a + 2^(k-1) - 1) >> k``
+for ``a < 0``, and ``rnd(a, 0) = a``. ``div(a, b)`` for ``b > 0`` is the quotient rounded to nearest with
 ties away from zero, ``sign(a) * floor((2|a| + b) / (2b))``. ``j^R`` multiplies
 by a quarter turn ``R`` times: ``(a, b) j = (-b, a)``.
 
@@ -383,8 +384,7 @@ outer-ring radius over eight frames, and the error against the transmitted
 points doubled. With the seeds as reference it stays level. The sign of each part of ``e = ref - y`` is ``+1`` for zero or more and
 ``-1`` otherwise. Each coefficient then changes by
 
-* ``dw_k = (rnd(s_i u_ki + s_q u_kq, mu), rnd(s_q u_ki - s_i u_kq, mu))``, with
-  ``rnd(a, 0) = a``,
+* ``dw_k = (rnd(s_i u_ki + s_q u_kq, mu), rnd(s_q u_ki - s_i u_kq, mu))``,
 
 which is ``2^-(mu+6) csgn(e) conj(u_k)`` in real terms. The rounding avoids the
 steady negative drift that a plain shift gives at large steps. The update from ``y(n)``

@@ -515,7 +515,8 @@ a 1 ns maximum delay instead of an input delay.
        within 550 ps
    * - ``scan_en``
      - A buffer tree from the west edge to every scan flop and clock gate,
-       timed in both modes
+       timed in mode shift at that mode's 10 ns period; mode func holds it
+       at 0
 
 Placed timing at SS, with scan flops, clock gates, OCV and uncertainty, must
 come within 5% of the period before the RTL is frozen.

@@ -41,7 +41,10 @@ def sat(value, limit):
 
 
 def rnd(value, shift):
-    return (value + (1 << (shift - 1))) >> shift
+    # nearest, ties away from zero
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1)) - (value < 0)) >> shift
 
 
 def div(numerator, denominator):
@@ -199,10 +202,6 @@ def issue_schedule(pilot_flags, points, evaluators):
     return schedule
 
 
-def step(value, mu):
-    return rnd(value, mu) if mu else value
-
-
 class Equalizer:
     TAPS = 5
 
@@ -224,7 +223,7 @@ class Equalizer:
     def update(regressor, y, reference, mu):
         si = 1 if reference[0] - y[0] >= 0 else -1
         sq = 1 if reference[1] - y[1] >= 0 else -1
-        return [(step(si * ui + sq * uq, mu), step(sq * ui - si * uq, mu)) for ui, uq in regressor]
+        return [(rnd(si * ui + sq * uq, mu), rnd(sq * ui - si * uq, mu)) for ui, uq in regressor]
 
     def apply(self, delta):
         self.coefficients = [

@@ -473,6 +473,7 @@ module equalizer (
     logic               last_sign_q;
     logic               same_sign;
     logic signed [16:0] half_step;
+    logic signed [16:0] low_step;
 
     regressor_t update_regressor;
 
@@ -495,6 +496,7 @@ module equalizer (
     assign last_sign_q = sign_q[SIGN_STAGES-1];
     assign same_sign = last_sign_i == last_sign_q;
     assign half_step = (mu == 4'd0) ? 17'sd0 : 17'sd1 <<< (mu - 4'd1);
+    assign low_step = (mu == 4'd0) ? 17'sd0 : half_step - 17'sd1;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -504,7 +506,16 @@ module equalizer (
         end
     end
 
-    // a negative step is (~v + 1 + half) >> mu, so one adder rounds both signs
+    // The step a = s v is rounded to nearest with ties away from zero,
+    // (a + half - [a < 0]) >> mu, and is a itself for mu of 0. With -v taken
+    // as ~v + 1, one adder with a carry-in forms both signs:
+    //   s = +1: v + (half - 1) + [v >= 0]
+    //   s = -1: ~v + half + [v < 0]
+    // and for mu of 0 the carry-in is [s = -1] alone.
+    function automatic logic step_carry(input logic sign, input logic negative_value, input logic [3:0] shift);
+        return (shift == 4'd0) ? !sign : (sign ^ negative_value);
+    endfunction
+
     always_ff @(posedge clk) begin
         if (advance) begin
             for (int k = 0; k < 5; k++) begin
@@ -518,8 +529,10 @@ module equalizer (
                 value_i = 17'(same_sign ? sum : difference);
                 value_q = 17'(same_sign ? difference : sum);
 
-                step_i[k] <= 15'(((last_sign_i ? value_i : ~value_i) + half_step + $signed({16'd0, !last_sign_i})) >>> mu);
-                step_q[k] <= 15'(((last_sign_q ? value_q : ~value_q) + half_step + $signed({16'd0, !last_sign_q})) >>> mu);
+                step_i[k] <= 15'(((last_sign_i ? value_i : ~value_i) + (last_sign_i ? low_step : half_step)
+                    + $signed({16'd0, step_carry(last_sign_i, value_i[16], mu)})) >>> mu);
+                step_q[k] <= 15'(((last_sign_q ? value_q : ~value_q) + (last_sign_q ? low_step : half_step)
+                    + $signed({16'd0, step_carry(last_sign_q, value_q[16], mu)})) >>> mu);
             end
         end
     end

@@ -108,6 +108,7 @@ module tap_sum #(
     end
 
     logic [1:0][WIDTH-SHIFT-1:0] rounded;
+    logic [1:0]                  tie;
 
     for (genvar part = 0; part < 2; part++) begin : parts
         logic [ROWS-1:0][WIDTH-1:0]       rows;
@@ -154,13 +155,32 @@ module tap_sum #(
         );
 
         assign rounded[part] = (WIDTH-SHIFT)'((pair[0] + pair[1]) >> SHIFT);
+
+        // the low SHIFT bits of pair[0] + pair[1] are all zero, so the sum
+        // before the rounding half was a tie; a + b is 0 modulo 2^n exactly
+        // when a ^ b equals (a | b) << 1 modulo 2^n, which needs no carry
+        assign tie[part] = ((pair[0][SHIFT-1:0] ^ pair[1][SHIFT-1:0])
+            ^ SHIFT'({pair[0][SHIFT-2:0] | pair[1][SHIFT-2:0], 1'b0})) == '0;
     end
+
+    // Rounding is to nearest with ties away from zero. The rounded value is
+    // one too high only for a negative tie, which is a tie with a rounded
+    // value of zero or less; it is taken one lower after the register.
+    logic signed [WIDTH-SHIFT-1:0] rounded_i;
+    logic signed [WIDTH-SHIFT-1:0] rounded_q;
+    logic                          tie_i;
+    logic                          tie_q;
 
     always_ff @(posedge clk) begin
         if (enable) begin
-            sum_i <= rounded[0];
-            sum_q <= rounded[1];
+            rounded_i <= rounded[0];
+            rounded_q <= rounded[1];
+            tie_i     <= tie[0];
+            tie_q     <= tie[1];
         end
     end
+
+    assign sum_i = rounded_i - (WIDTH-SHIFT)'(tie_i && rounded_i <= 0);
+    assign sum_q = rounded_q - (WIDTH-SHIFT)'(tie_q && rounded_q <= 0);
 
 endmodule

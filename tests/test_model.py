@@ -64,6 +64,17 @@ def direct_codes(state_x, count):
     return [2 * z[i + model.SCRAMBLER_OFFSET] + z[i] for i in range(count)]
 
 
+def test_rnd_ties_away_from_zero():
+    # ties go away from zero for both signs; every other value to nearest
+    assert [model.rnd(a, 1) for a in (-3, -2, -1, 0, 1, 2, 3)] == [-2, -1, -1, 0, 1, 1, 2]
+    assert [model.rnd(a, 16) for a in (-0x18000, -0x8000, -0x7FFF, 0x7FFF, 0x8000)] == [-2, -1, 0, 0, 1]
+    assert [model.rnd(a, 0) for a in (-5, 0, 5)] == [-5, 0, 5]
+    for k in range(1, 5):
+        for a in range(-40, 41):
+            assert model.rnd(-a, k) == -model.rnd(a, k)
+            assert abs(model.rnd(a, k) * 2 ** k - a) <= 2 ** (k - 1)
+
+
 def test_scrambler_masks():
     assert model.X_TAPS == (1 << 4) | (1 << 6) | (1 << 15)
     assert model.Y_TAPS == (1 << 5) | (1 << 6) | sum(1 << t for t in range(8, 16))
