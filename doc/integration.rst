@@ -62,9 +62,11 @@ The block opens a reply window when the last extrinsic beat of pass 1 or
 pass 2 has been accepted. The reply must be 3,240 prior beats, the first with
 ``pri_sof`` high. Outside a window the block accepts prior beats and discards
 them, so the decoder must not start a reply before it has accepted the pass's
-last beat, and no reply follows pass 3. Within a window, beats before the
-first ``pri_sof`` are discarded, a second ``pri_sof`` restarts the reply, and
-beats beyond the 3,240th are discarded. A reply that stops short leaves the
+last beat, and no reply follows pass 3. The first beat of a reply can
+transfer at the edge after the one at which the last extrinsic beat is
+accepted, at the earliest. A prior beat at that edge is discarded. Within a
+window, beats before the first ``pri_sof`` are discarded, a second
+``pri_sof`` restarts the reply, and beats beyond the 3,240th are discarded. A reply that stops short leaves the
 block waiting with no time-out, so the decoder must always complete it.
 ``pri_ready`` is high whenever the block is out of reset.
 
@@ -89,8 +91,8 @@ so its neighbours see the reset only through its registered outputs. Let edge
 k be the first rising edge at which ``rst_n`` is sampled low and edge r the
 first at which it is sampled high again.
 
-* Outputs do not change between the fall of ``rst_n`` and edge k+1, so a beat
-  can still transfer at edges k and k+1.
+* The reset changes no output before edge k+1. Until then the block works as
+  usual, so beats can still transfer at edges k and k+1.
 * From just after edge k+1, ``sym_ready``, ``pri_ready`` and ``ext_valid`` are
   low, and no beat transfers.
 * The first transfer after reset can take place at edge r+2.

@@ -109,7 +109,9 @@ Carrier recovery sends configuration packets and frames on the symbol link. A
 beat with ``sym_sof`` high starts a new unit. It is a configuration packet when
 ``sym_i`` holds the reserved code 12'h800 and a frame otherwise. Every beat
 without ``sym_sof`` belongs to the unit in progress, and is discarded when no
-unit is in progress.
+unit is in progress. ``sym_ready`` is low in the cycle after every beat with
+``sym_sof`` and during the holds listed under Order of frames and passes, and
+high otherwise from just after edge ``r+1``.
 
 A frame holds only data and pilot symbols, in transmission order and still
 scrambled, since carrier recovery removes the PL header and nothing else. Its
@@ -212,6 +214,10 @@ otherwise accepted and discarded. In detail:
   before it are dropped;
 * a reply that stops short leaves the block waiting, with no time-out.
 
+The first beat of a reply can transfer at the edge after the one at which the
+last extrinsic beat is accepted, at the earliest. A prior beat at that edge is
+discarded.
+
 ``pri_ready`` is high whenever the block is out of reset.
 
 Extrinsic link
@@ -246,8 +252,8 @@ is sampled low. From just after edge ``k+1``, ``sym_ready``, ``pri_ready`` and
 ``ext_valid`` are low and the logic is held in reset. Let edge ``r`` be the
 first rising edge at which ``rst_n`` is sampled high again. The logic leaves
 reset just after edge ``r+1``, and the first transfer can take place at edge
-``r+2``. Outputs do not change between the fall of ``rst_n`` and edge ``k+1``,
-so a reset never reaches the neighbours outside the clock's timing.
+``r+2``. The reset changes no output before edge ``k+1``. Until then the block
+works as usual, so beats can still transfer at edges ``k`` and ``k+1``.
 
 ``rst_n`` must be low for at least four clock periods. That covers the
 synchronizer and one clear of every register, since every register is cleared
@@ -298,8 +304,10 @@ Where two requests meet on one resource, the outcome is as follows.
      - Outcome
    * - A frame's first beat while both banks hold frames
      - The block may accept the beat, and then holds ``sym_ready`` low until a bank is released
-   * - A packet's first beat while the frame of the previous packet has not started its first pass
+   * - A packet's first beat while a complete frame that the previous packet configures has not started its first pass
      - The block may accept the beat, and then holds ``sym_ready`` low until that pass starts
+   * - A packet that follows another with no complete frame between them
+     - Replaces it; the earlier packet is never applied
    * - A packet or frame that starts inside a frame
      - The unfinished frame is discarded and its bank stays free
    * - A packet during the passes of a frame
@@ -321,9 +329,12 @@ gathers statistics that update the centroid table after the pass.
 Notation. ``>>`` is an arithmetic shift right (floor). ``sat(a, n)`` clamps
 ``a`` to plus or minus ``n``. ``rnd(a, k)`` rounds ``a / 2^k`` to nearest with ties
 away from zero: ``(a + 2^(k-1)) >> k`` for ``a >= 0``, ``(a + 2^(k-1) - 1) >> k``
-for ``a < 0``, and ``rnd(a, 0) = a``. ``div(a, b)`` for ``b > 0`` is the quotient rounded to nearest with
-ties away from zero, ``sign(a) * floor((2|a| + b) / (2b))``. ``j^R`` multiplies
-by a quarter turn ``R`` times: ``(a, b) j = (-b, a)``.
+for ``a < 0``, and ``rnd(a, 0) = a``. ``div(a, b)`` for ``b > 0`` is the
+quotient rounded to nearest with ties away from zero,
+``sign(a) * floor((2|a| + b) / (2b))``. ``j^R`` multiplies
+by a quarter turn ``R`` times: ``(a, b) j = (-b, a)``. Every rounding is to
+nearest with ties away from zero (``rnd``, ``div``). The shifts in ``p``, ``v``,
+``D`` and ``d`` and the floor of the scale truncate intermediate values.
 
 Issue schedule
 ~~~~~~~~~~~~~~
@@ -468,8 +479,8 @@ The region bounds are fixed, and for each region the search in
 ``model/maxstar_fit.py`` tries every slope ``A`` that is a sum or difference of
 at most two powers of two and every intercept ``B`` that is a multiple of 16,
 and keeps the pair with the least error, then the fewest set bits. Against the exact curve
-the error is at most 0.031 (0.50 LSB) over every input, of which 0.5 LSB is the
-rounding of the output to 1/16. The corrections that can occur are 0 to 11.
+the error is at most 0.0312 (0.498 LSB) over every input, the rounding of the
+output to 1/16 included. The corrections that can occur are 0 to 11.
 
 Centroid estimator
 ~~~~~~~~~~~~~~~~~~
@@ -494,7 +505,14 @@ frame. When the next frame brings a packet, its seeds, scales and ring map
 replace the table at the start of its first pass instead.
 
 The turn-around after pass 3 takes at most 400 cycles. No word is issued while a
-turn-around is in progress.
+turn-around is in progress. At the ports, with ``ext_ready`` high and
+EVALUATORS of 8, the first extrinsic beat of pass 2 or 3 comes ``L`` cycles
+after the pass's start condition (Throughput), with ``L`` of 36, 39 and 41 for
+8PSK, 16APSK and 32APSK. That of a first pass comes at most ``L + 239``
+cycles after it, and at most ``L + 271`` when the frame brings a packet; a
+first pass that starts at the previous frame's last extrinsic beat takes
+exactly these. The first frame after reset, which brings a packet, takes
+``L + 33``.
 
 Throughput
 ----------
