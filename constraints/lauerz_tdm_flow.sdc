@@ -1,7 +1,7 @@
 create_clock -name clk -period 1000 [get_ports clk]
 
 # scan_en is left free here, so that the flow repairs hold on the shift paths
-# as well; each sign-off mode holds it by case analysis instead.
+# as well; sign-off mode func holds it at 0, and mode shift leaves it free.
 
 source constraints/lauerz_tdm_ports.sdc
 
