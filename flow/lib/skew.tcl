@@ -128,18 +128,12 @@ proc skew_delay_to_mean {registers window buffer_cell delay_cell rounds parasiti
     set arrivals [skew_arrivals $flops]
     set values [dict values $arrivals]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set groups {}
-    foreach name $flops {
-      if {[dict get $arrivals $name] < $mean - $window} {
-        set iterm [skew_clock_iterm [$block findInst $name]]
-        dict lappend groups [[$iterm getNet] getName] $iterm
-      }
-    }
-
     # late flops move one buffer up their branch, behind the same gate
-    set advanced 0
+    set advanced {}
+    set stuck {}
     foreach name $flops {
-      if {[dict get $arrivals $name] <= $mean + $window} {
+      set arrival [dict get $arrivals $name]
+      if {$arrival <= $mean + $window} {
         continue
       }
       set iterm [skew_clock_iterm [$block findInst $name]]
@@ -147,8 +141,14 @@ proc skew_delay_to_mean {registers window buffer_cell delay_cell rounds parasiti
       if {$driver eq "NULL"} {
         continue
       }
+      # a flop behind one of this step's own delay cells overshot, and is
+      # not moved back
       set buffer [$driver getInst]
-      if {![string match BUF* [[$buffer getMaster] getName]] || [string match port_clock_delay* [$buffer getName]]} {
+      if {[string match port_clock_delay* [$buffer getName]]} {
+        continue
+      }
+      lappend stuck $arrival
+      if {![string match BUF* [[$buffer getMaster] getName]]} {
         continue
       }
       # The net above must be driven by a buffer near the flop. In run r6
@@ -167,18 +167,35 @@ proc skew_delay_to_mean {registers window buffer_cell delay_cell rounds parasiti
       }
       $iterm disconnect
       $iterm connect $upstream
-      incr advanced
+      lappend advanced $name
+      set stuck [lrange $stuck 0 end-1]
     }
 
-    if {![dict size $groups] && !$advanced} {
+    # A late flop that cannot move holds the upper edge of the window, so
+    # the early side is delayed to within WINDOW below it instead. In run
+    # r22 u_prior_store.in_sof sat behind a far-register buffer 54 um from
+    # the next buffer up, and stayed 42 ps after the mean on the estimate.
+    set low [expr {$mean - $window}]
+    if {[llength $stuck]} {
+      set low [expr {max($low, [tcl::mathfunc::max {*}$stuck] - $window)}]
+    }
+    set groups {}
+    foreach name $flops {
+      if {[dict get $arrivals $name] < $low && $name ni $advanced} {
+        set iterm [skew_clock_iterm [$block findInst $name]]
+        dict lappend groups [[$iterm getNet] getName] $iterm
+      }
+    }
+
+    if {![dict size $groups] && ![llength $advanced]} {
       break
     }
     dict for {net iterms} $groups {
       set cell [expr {[llength $iterms] > 2 ? $buffer_cell : $delay_cell}]
       skew_insert_buffer [$block findNet $net] $iterms $cell
     }
-    puts [format "port clocks round %d: mean %.1f ps, %d nets delayed, %d flops advanced" \
-      $round $mean [dict size $groups] $advanced]
+    puts [format "port clocks round %d: mean %.1f ps, %d nets delayed below %.1f ps, %d flops advanced, %d late held" \
+      $round $mean [dict size $groups] $low [llength $advanced] [llength $stuck]]
   }
 
   {*}$parasitics
