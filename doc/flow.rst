@@ -364,7 +364,14 @@ within 20 um. In run r6, without that reach, the reset synchronizer's flop
 ended on a net driven from 127 um away, with a clock-pin slew of 175 ps at
 TT. In run r7 the reach was measured to any driver, and eleven flops moved
 onto the output of a clock gate 97 um away (clock-pin slew up to 152 ps at
-TT). The cells are made in the database,
+TT). A late flip-flop that cannot move holds the window's upper edge, and
+the early flip-flops are then delayed to within 15 ps below the latest
+such flop rather than below the mean; a flop that one of the step's own
+delay cells made late is left where it is. In run r22, where the step
+delayed only flops below the mean, ``u_prior_store.in_sof`` sat behind a
+far-register buffer 54 um from the next buffer up, and the port flops
+ended from -15.0 to +42.4 ps of their mean on the estimate; in r23 they end
+from -14.1 to +16.6 ps with 48 delay cells. The cells are made in the database,
 because ``insert_buffer -load_pins`` crashed on a single clock pin. Clock
 gates on those paths are neither moved nor counted in the mean, since the
 flip-flops behind a gate arrive the gate's own delay (60 to 90 ps at SS)
