@@ -35,11 +35,13 @@ sdc = ["constraints/lauerz_tdm_shift.sdc"]
 name = "fakeram7_2048x39"
 lef = "$work/macros/fakeram7_2048x39.lef"
 
-# rst_n is sampled by two plain flip-flops, for assertion as well as release
+# rst_n is sampled by two plain flip-flops, for assertion as well as release,
+# in both modes: mode shift leaves scan_en free, and its capture cycles run
+# with the synchronizer as in mode func
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous reset pin, synchronized in both directions by u_reset_sync"
 
 [[inserted]]
