@@ -87,6 +87,78 @@ proc swap_cell {inst master} {
   incr ::swaps
 }
 
+# port clocks: faster flavour on the tree stage's port-clock delay cells
+# ahead of a port flop that arrives more than PORT_LATE_PS after the mean
+# clock arrival of the registers at any corner, the mean and the arrivals as
+# the sign-off command's SDC helper measures them. The sign-off command
+# holds every port register to 50 ps of that mean. In run r23 the tree
+# stage had balanced the port flops about their own mean, which lay 45 ps
+# after the registers' mean at SS, and 21 of them ended 50.0 to 55.1 ps
+# after it.
+source flow/lib/skew.tcl
+set port_late 40.0
+set port_flops {}
+foreach name [skew_port_registers] {
+  set inst [[ord::get_db_block] findInst $name]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    lappend port_flops [sta::get_full_name [skew_clock_pin $name]]
+  }
+}
+proc port_clock_delays {pin_name} {
+  set found {}
+  set inst [sta::sta_to_db_inst [[get_pins $pin_name] instance]]
+  set iterm [skew_clock_iterm $inst]
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match port_clock_delay* [[$driver getInst] getName]]} {
+      return $found
+    }
+    lappend found [$driver getInst]
+    set iterm [[$driver getInst] findITerm A]
+  }
+}
+for {set round 1} {$round <= 4} {incr round} {
+  lassign [::clock_arrival::measure clk] clock_name pins means
+  set by_name {}
+  dict for {pin corners} $pins {
+    dict set by_name [sta::get_full_name $pin] $corners
+  }
+  set late {}
+  set worst_late -1e9
+  foreach pin_name $port_flops {
+    if {![dict exists $by_name $pin_name]} {
+      error "eco: no clock arrival at $pin_name"
+    }
+    set corners [dict get $by_name $pin_name]
+    dict for {corner time} $corners {
+      set offset [expr {[sta::time_sta_ui $time] - [sta::time_sta_ui [dict get $means $corner]]}]
+      set worst_late [expr {max($worst_late, $offset)}]
+      if {$offset > $port_late} {
+        dict set late $pin_name 1
+      }
+    }
+  }
+  set cells {}
+  foreach pin_name [dict keys $late] {
+    foreach inst [port_clock_delays $pin_name] {
+      dict set cells [$inst getName] $inst
+    }
+  }
+  set count 0
+  foreach inst [dict values $cells] {
+    set twin [vt_twin $inst 1]
+    if {$twin ne ""} {
+      swap_cell $inst $twin
+      incr count
+    }
+  }
+  puts [format "port clock round %d: latest port flop %.1f ps after the mean, %d over %.0f ps, %d cells faster" \
+    $round $worst_late [dict size $late] $port_late $count]
+  if {!$count} {
+    break
+  }
+}
+
 # setup: faster flavour on the failing paths
 # In run r15 the tenth round still gained 0.8 ps and stopped 2.9 ps short
 # of the margin.
