@@ -444,7 +444,17 @@ database again with that SPEF at each corner, and only then the block's
 SDC, whose port budgets take their reference from the clock arrivals at the
 time it is read (in run r7 the other order put the reference 60 ps early,
 and the ECO read hold on the scan inputs 10 ps worse than the sign-off
-command). It swaps the threshold-voltage flavour of cells on the failing
+command). Its first round is for the port registers: the sign-off command
+holds each of them to 50 ps of the mean clock arrival of all registers,
+while the tree stage balances them about their own mean. With the sign-off
+SDC helper's own measure (``::clock_arrival::measure``, the mean of the
+registers' early and late arrivals at each corner), every port-clock delay
+cell of the tree stage ahead of a port flop more than 40 ps after the
+registers' mean gets the next faster flavour, in up to four rounds. In run
+r23 the port flops' own mean lay about 45 ps after the registers' mean at
+SS and 21 flops ended more than 50 ps (up to 55.1 ps) after it; in r24 the round took 15
+cells faster and the latest flop to 49.4 ps. Then it swaps the
+threshold-voltage flavour of cells on the failing
 paths, whose layouts are alike: to the next faster one (RVT, LVT, SLVT) on
 setup paths until setup has 5 ps (at most twenty rounds; in run r15 the
 limit of ten stopped it 2.9 ps short while it still gained), and to the

@@ -200,9 +200,9 @@ Through a model they start at the ``clk`` pin. A chip-level run that
 checks the block's own budgets therefore adds that register's clock arrival
 to each input delay and takes it from each output delay (``-max`` with the
 late arrival, ``-min`` with the early one). The arrivals below are those of
-run r20, whose views are the committed ones, timed from the clock port with
+run r24, whose views are the committed ones, timed from the clock port with
 the SDC's driving cell (``build/lauerz_tdm/reports/models/flat_*.txt``,
-written by ``make views``):
+written by ``make check-models``):
 
 .. list-table::
    :header-rows: 1
@@ -212,13 +212,13 @@ written by ``make views``):
      - Late arrival
      - Early arrival
    * - SS
-     - ``u_pass_control.fifo[5][14]``
-     - 603.9 ps
-     - 521.3 ps
+     - ``u_demapper.g_evaluator[5].g_used.u_evaluator.entry_q[0][5]``
+     - 511.5 ps
+     - 437.3 ps
    * - FF
-     - ``u_demapper.total_value[2][25]``
-     - 367.7 ps
-     - 320.1 ps
+     - ``u_symbol_store.address_q[0][9]``
+     - 310.4 ps
+     - 269.7 ps
 
 The calibration holds at the budgets' driver and loads of the block's SDC. Away from them the clock-to-output delays follow the slope of
 each output's own driver, and the input arcs do not change with the slew.

@@ -88,7 +88,7 @@ proc swap_cell {inst master} {
 }
 
 # port clocks: faster flavour on the tree stage's port-clock delay cells
-# ahead of a port flop that arrives more than PORT_LATE_PS after the mean
+# ahead of a port flop that arrives more than port_late (40 ps) after the mean
 # clock arrival of the registers at any corner, the mean and the arrivals as
 # the sign-off command's SDC helper measures them. The sign-off command
 # holds every port register to 50 ps of that mean. In run r23 the tree

@@ -1,0 +1,50 @@
+r24: r23 with a port-clock round in the ECO
+===========================================
+
+Run r24 takes r23's routed database (``5_3_fillcell.odb``, in a copy of
+r23's build folder) and runs the ECO stage of commit 33e2c98 and the final
+stage again (``make do-eco``, ``orfs-do-finish`` and ``orfs-do-gds``, 12
+minutes at 8 threads). The ECO's new first round measures the clock
+arrival of every port flop and the mean arrival of all registers with the
+sign-off SDC helper (``::clock_arrival::measure``), and swaps each of the
+tree stage's port-clock delay cells ahead of a flop more than 40 ps after
+that mean to a faster flavour. Swaps keep the cells' layout, so no wire
+changes (``flow/lauerz_tdm/eco.tcl``, ``doc/flow.rst``).
+
+.. code-block:: text
+
+   port clock round 1: latest port flop 55.1 ps after the mean, 47 over 40 ps, 15 cells faster
+   port clock round 2: latest port flop 49.4 ps after the mean, 21 over 40 ps, 0 cells faster
+   setup round 1: 187 cells faster, setup 3.325007
+   setup round 2: 7 cells faster, setup 5.143663
+   slew round 1: 2 drivers over the limit, 2 faster, 0 ports over
+   slew round 2: 2 drivers over the limit, 0 faster, 0 ports over
+   eco: 211 threshold-voltage swaps
+   eco: setup 5.143663 ps, hold 19.416218 ps
+
+The first round's 55.1 ps equals what r23's sign-off run measured at SS.
+After the second round no port-clock delay cell ahead of a late flop has a
+faster flavour left, so the 40 ps aim is not reached, and the latest flop
+stays 0.6 ps inside the sign-off command's 50 ps. The setup and slew rounds
+made as many swaps as in r23, with the same slack.
+
+Views and own checks
+--------------------
+
+``make do-views check-views check-models NUM_CORES=6`` wrote the views and
+both checks passed (raw models optimistic by up to 204.7 ps at SS and 112.5
+ps at FF). The LEF equals r23's; the four timing models changed and were
+committed (e066817) before the sign-off run. ``make -k own-checks
+NUM_CORES=4`` on the final database:
+
+.. code-block:: text
+
+   port registers 127 at slow: insertion min 518.1 mean 542.8 max 563.3 ps, skew 45.2 ps
+   port skew pass at slow
+   port registers 127 at fast: insertion min 314.7 mean 331.7 max 344.2 ps, skew 29.5 ps
+   port skew pass at fast
+   core 554.796 x 138.510 um, starting utilization 53.00%, now 94.49%
+   SLVT 7662 of 122457 cells (6.3%)
+   FOUR-STATE PASS
+
+.. image:: r24-final.png
