@@ -46,5 +46,31 @@ NUM_CORES=4`` on the final database:
    core 554.796 x 138.510 um, starting utilization 53.00%, now 94.49%
    SLVT 7662 of 122457 cells (6.3%)
    FOUR-STATE PASS
+   SCAN SHIFT PASS
+   trunk clk, rule clk_trunk: 17.4 um (M3 0.0 um, M4 0.4 um, M5 0.0 um, M6 17.0 um)
+   trunk net13244, rule clk_trunk: 124.3 um (M2 0.3 um, M3 0.1 um, M4 0.1 um, M5 0.6 um, M6 123.1 um, M7 0.1 um)
+   trunk net13243, rule clk_trunk: 114.9 um (M2 0.2 um, M3 0.0 um, M4 0.2 um, M5 10.2 um, M6 104.3 um)
+
+Sign-off run
+------------
+
+``make signoff-run NUM_CORES=8 SIGNOFF_OUT=.../signoff-r24
+SIGNOFF_ARGS="--record -D work=<r24's build folder>"`` (signoff 1.6d, commit
+e066817) took 45 minutes, the last 26 beside CI:
+
+.. code-block:: text
+
+   figures: bench_frame_cycles=39446 synth_cells=99725 die_area_um2=78347 core_area_um2=76845 cell_area_um2=17700 wire_length_um=6.8092e+05 power_mw=88.111 period_ns=1 setup_slack_ns=0.005144 hold_slack_ns=0.019416 timed_endpoints=82845 exceptions=3 excepted_endpoints=4 max_delays_ns=1
+   SIGNOFF PASS lauerz_tdm: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Worst slack by mode and corner (``timing/*/*/sta.tsv``): setup +5.1, +184.6
+and +248.8 ps at SS, TT and FF in mode func, +957.9, +971.1 and +979.1 ps in
+mode shift; hold +42.7, +30.6 and +19.4 ps in both modes. Mode shift, with
+``scan_en`` free, times 82,845 endpoints in all (r20: 66,280). DRC: 0
+judged markers, 86,405 in 17 rules that stock blocks break too (168 of 840
+windows). ``rtl``: 38 of 51,003 compare points rest on 20,000 random cycles,
+the rest proved. Mutants: survivor 108 (``rtl/centroid_evaluator.sv:48``),
+the known unobservable one. The per-corner port skew, clock-pin slew, IR
+drop and coverage percentages were not read out of the run's reports.
 
 .. image:: r24-final.png
