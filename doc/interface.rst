@@ -304,7 +304,7 @@ Where two requests meet on one resource, the outcome is as follows.
      - Outcome
    * - A frame's first beat while both banks hold frames
      - The block may accept the beat, and then holds ``sym_ready`` low until a bank is released
-   * - A packet's first beat while a complete frame that the previous packet configures has not started its first pass
+   * - A packet's first beat while the first frame completely received after the previous packet has not started its first pass
      - The block may accept the beat, and then holds ``sym_ready`` low until that pass starts
    * - A packet that follows another with no complete frame between them
      - Replaces it; the earlier packet is never applied

@@ -8,28 +8,15 @@ LDPC decoder over one initial pass and two turbo iterations, using centroids
 and ring variances that it estimates from its own decisions. It is one hard
 macro in ASAP7 at 1.0 GHz, with eight fakeram7_2048x39 SRAMs.
 
-**Status: signed off (SIGNOFF PASS) on run r24, and every own check passes.** The RTL of commit 3f81ac8 rounds to
-nearest with ties away from zero, as the statement of work requires, and
-passes its bench bit-exact against the reference model; mode shift now
-times `scan_en`. Run r24 is that RTL laid out in three sittings: run r22
-took it from synthesis through placement with the flow of r20, run r23 ran
-the tree stage on with a port-clock balancing that holds its window below a
-late flop that cannot move, and run r24 ran the ECO stage again on r23's
-routed database with a new first round that swaps the port-clock delay
-cells of port flops late against the registers' mean clock arrival
-(commit 33e2c98), then the final stage. The whole sign-off run (signoff 1.6d, on commit e066817, with
-`-D work=` naming r24's build folder) passes 29 checks, among them
-`rebuilt` (the committed LEF and four timing models equal the built ones)
-and `clocks`; frozen, antenna, levels and faults have nothing to judge, and
-record was not applicable because the run wrote `runs/signoff.csv`
-(`--record`). The own checks, `check-views` and `check-models` pass on the
-same database. Setup closes with
-5.1 ps to spare at SS and hold with 19.4 ps at FF (r20: 5.5 and 10.8 ps);
-the latest port register is 49.4 ps after the registers' mean at SS, 0.6 ps
-inside the limit. `runs/r22.rst`, `runs/r23.rst` and `runs/r24.rst` give
-the figures and `signoff/pending` the project's open items. No empty-folder
-rebuild of r24's commit has been run. Run r20 (half-up rounding, `scan_en`
-untimed at sign-off) was the signed-off layout before.
+**Status: the sign-off command passes (SIGNOFF PASS, 29 checks, signoff
+1.6d) on run r24's database, and every own check passes on it; `make
+signoff` from a clean checkout of the final commit has not been run.** Run
+r24 was built in stages, from run r22's placement and run r23's routed
+database, with the RTL of commit 3f81ac8 and the flow of commit e066817 for
+its ECO and final stages (`runs/r24.rst`). Setup closes with 5.1 ps to spare
+at SS and hold with 19.4 ps at FF; the latest port register is 49.4 ps
+after the registers' mean at SS, 0.6 ps inside the limit. `signoff/pending`
+lists the project's open items.
 
 ![Final layout, run r24: M2 to M7 and M9, SRAMs along the north and south edges](runs/r24-final.png)
 
@@ -48,7 +35,7 @@ run and its detailed figure was not read out of the run's reports.
 | Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup +5.1 ps (TT +184.6, FF +248.8); shift mode +957.9 ps | r24 |
 | Hold | every corner, 8 ps uncertainty | +42.7 ps at SS, +30.6 at TT, +19.4 at FF, both modes | r24 |
 | `scan_en` | timed in a sign-off mode | free in mode shift (10 ns, 500 ps budget), inside the shift figures above; held at 0 in mode func | r24 |
-| Port registers | within 5% of the period of the mean arrival | pass; latest 49.4 ps after the registers' mean at SS by the ECO's measure (r23: 55.1, failed); own check against the port flops' own mean at 30 ps: -24.7 to +20.5 ps at SS, -17.0 to +12.5 at FF, pass | r24 (`runs/r24.rst`) |
+| Port registers | within 5% of the period of the mean arrival | pass; latest 49.4 ps after the registers' mean at SS by the ECO's measure; own check against the port flops' own mean at 30 ps: -24.7 to +20.5 ps at SS, -17.0 to +12.5 at FF, pass | r24 (`runs/r24.rst`) |
 | Clock-pin slew | 60 ps at TT | pass | r24 |
 | Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | pass | r24 |
 | Routability | no overflow, signals to M7, no router marker | global route overflow 0 (13.50% used); detailed route 0 markers | r23 (routing), r24 (`routing` pass) |
@@ -78,77 +65,45 @@ Closed:
   and mutants in CI.
 - Rounding: the specification, the model and the RTL round to nearest with
   ties away from zero wherever `rnd` is used (the equalizer's output and
-  coefficient steps), as the statement of work requires; they rounded half
-  up before 3f81ac8. Case `rounding` (bench run `stall_long`) meets both
-  kinds of tie: on the former RTL it fails at beat 0 of frame 0 pass 2 (the
-  output's ties) and, with only the former step rounding, at beat 865 of
-  frame 1 pass 1. The model test `test_rnd_ties_away_from_zero` fails on
-  the former model.
+  coefficient steps). Case `rounding` (bench run `stall_long`) meets ties
+  of both kinds, and the model test `test_rnd_ties_away_from_zero` checks
+  the model's `rnd`.
 - `scan_en` at sign-off: mode shift leaves it free, so its paths to the scan
   enables, the clock gates' test enables and the SRAM enable gates are
   timed at 10 ns from the 500 ps budget of the scan ports at SS and FF, and
   the hand-off SDC of mode shift carries that timing; mode func holds it at
   0. The rst_n synchroniser crossing is listed for both modes.
-- Port-clock balancing: a late port flop that cannot move up its branch now
-  holds the window's upper edge, and the early ones are delayed to within
-  15 ps below it. In r22 `u_prior_store.in_sof` stayed 42.4 ps after the
-  port flops' mean on the estimate and the own port-skew check failed at SS
-  (+43.7 ps against 30); in r23 the flops end from -14.1 to +16.6 ps on the
-  estimate and from -27.7 to +21.9 ps after routing (`runs/r22.rst`,
-  `runs/r23.rst`). This closes the open item of r8, r17, r20 and r21 (late
-  side +24.9 ps in r20, +52.8 ps in r21).
-- Port registers against the registers' mean: the ECO's first round swaps
-  the tree stage's port-clock delay cells of late port flops to a faster
-  flavour; on r24 it took the latest from 55.1 ps (r23's sign-off failure)
-  to 49.4 ps after the registers' mean at SS (`runs/r24.rst`).
+- Port-clock balancing: the tree stage brings the port flops to within
+  15 ps of a window whose upper edge a late flop that cannot move up its
+  branch holds, and the ECO's first round swaps the port-clock delay cells
+  of port flops late against the registers' mean clock arrival to a faster
+  flavour.
 - Constraints for both modes, and the flow from synthesis to GDS with the
   planned floorplan, pins, power grid (with M7 straps added, design review
   S10), clock gates, scan chains, clock tree with the trunk on M6,
   far-register clock buffers, port-clock balancing and a scripted
-  swap-only timing ECO.
-- The whole sign-off run passes on r20 (SIGNOFF PASS), and again on the
-  rebuild of r20 from an empty build folder, as it did on r15,
-  r17 and r18, which rebuilt r17's databases byte for byte from an empty
-  build folder (`runs/r18.rst`).
-- Hold margin at FF: with a hold margin of 20 ps in the flow, r17 and r18
-  closed hold at FF with 3.9 ps, because the tightest endpoints lose 14 to
-  30 ps from the global-route estimate to the extraction (`make
-  hold-probe`). Run r19's margin of 35 ps broke the slew limit on one net
-  that the setup repair had merged (`runs/r19.rst`). The flow now keeps
-  the margin of 35 ps, lets the setup repair remove no buffer, and the ECO
-  stops on a slew over Liberty's limit. Run r20 closes hold with 10.8 ps
-  at FF, 13.6 at SS and 16.7 at TT, for 3.0% more cell area and 1.1 ps
-  less setup slack at SS than r18 (`runs/r20.rst`).
-- Hold at the scan inputs, open since r12: the tree stage now reads the
-  SDC once the clock nets are final, so the port budgets' reference
-  register is the one the sign-off command takes (`runs/r13.rst`), and
+  swap-only timing ECO of up to twenty rounds.
+- Hold: the flow repairs with a hold margin of 35 ps, its setup repair
+  removes no buffer, and the ECO stops on a slew over Liberty's limit.
+- The tree stage reads the SDC once the clock nets are final, so the port
+  budgets' reference register is the one the sign-off command takes, and
   clock gates stay where the tree put them.
-- Clock-pin slew, open since r9: split clock nets drive buffers only and
-  route on the clock layers (`runs/r14.rst`); 46.3 ps at TT in r20.
-- The clock-layer setting sits in `config.mk`, an input of the floorplan
-  stage that stores it.
-- Own port-skew check, failed on r15 at SS: the tree stage now brings the
-  port flops to within 15 ps of their mean on the estimate, and on r20 they
-  lie from -20.2 to +24.1 ps of it at SS after routing (`runs/r20.rst`).
-- Setup margin: the ECO may take twenty rounds, and r20 closes setup with
-  5.5 ps at SS in seven of them (r17 6.6 ps in four, r15 2.1 ps).
-- Own checks on the final database of r20: port skew at SS and FF, scan
-  shift through all eight chains, the four-state reset run, floorplan and
-  SLVT share, trunk layers and rule.
+- Clock-pin slew: split clock nets drive buffers only and route on the
+  clock layers, whose setting sits in `config.mk`.
+- Own checks on the final database: port skew at SS and FF, scan shift
+  through all eight chains, the four-state reset run, floorplan and SLVT
+  share, trunk layers and rule.
 - Hand-off views (`make views`): GDS, LEF abstract, Liberty timing models
   at SS and FF, each written in a session with only its own corner loaded,
   netlist, SPEF and the SDC of both modes, checked against each other by
-  `check-views` (`runs/r15-views.rst`, `runs/r17.rst`, `runs/r20.rst`,
-  `doc/integration.rst`). The LEF and the models of r20 are committed in
-  `views/`, and the sign-off command's `rebuilt` check compares them with
-  the built ones.
-- Timing models at the chip level: the stock writer leaves out the block's
-  on-chip variation and gives each output its late delay only, so its
-  models of r17 were optimistic by up to 48 ps for setup and 290 ps for hold
-  (`runs/r17-models.rst`). Each model is now calibrated to the flat port
-  slack, with an early model per corner for hold, and `check-models` times
-  every port through the models within 1 ps of the flat block (0.01 ps on
-  r17, r18 and r20).
+  `check-views` (`doc/integration.rst`). The LEF and the models are
+  committed in `views/`, and the sign-off command's `rebuilt` check
+  compares them with the built ones.
+- Timing models at the chip level: each model is calibrated to the flat
+  port slack, with an early model per corner for hold, because the stock
+  writer leaves out the block's on-chip variation and gives each output its
+  late delay only (`runs/r17-models.rst`); `check-models` times every port
+  through the models against the flat block within 1 ps.
 
 Open (also in `signoff/pending` where they are items of the project's own):
 - The tree stage balances the port flops about their own mean, while the
@@ -156,25 +111,17 @@ Open (also in `signoff/pending` where they are items of the project's own):
   the ECO's swaps leave the latest port flop 0.6 ps inside the 50 ps limit
   at SS, with no faster flavour left on its delay cells. Balancing about
   the registers' mean in the tree stage needs a run from the tree.
-- r24 was made in three sittings (r22's placement, r23's tree to routing,
-  r24's ECO and final stage); `make signoff` from an empty build folder on
-  the final commit has not been run.
-- The flow's parasitic estimate still gets the clock tree wrong, and the
-  hold margin of 35 ps covers the resulting loss (16 to 31 ps on r20's
-  tightest twenty endpoints at FF, after the ECO's swaps) rather than
-  correcting it. On r20, `make clock-rc-probe` finds every register and
-  SRAM clock pin 1.1 to 48.6 ps late on the estimate at FF (8.1 to 70.7 at
-  SS), mostly in common through the trunk, while one BUFx8 branch of the
-  register tree with twelve loads is 9 to 14 ps slower extracted than
-  estimated and reaches 166 ps of slew at FF (181 at SS) (`runs/r20.rst`,
-  section Clock estimate probe). Run r21 gave the tree's branch levels
-  BUFx12f (branch `branch-size`, not merged): the worst branch slew fell to
-  146 ps at FF and hold rose by 16 ps at SS and 7 at TT, but the tightest
-  FF endpoints lost as much hold as before (15 to 30 ps), hold at FF rose
-  by 0.8 ps only, and sign-off failed on port skew (`runs/r21.rst`). The
-  probe was not run on r23. A slew that only a
-  resize could mend on the routed database stops the ECO; the flow has no
-  routed-database resize with its own rerouting.
+- `make signoff` from a clean checkout of the final commit has not been
+  run.
+- The flow's parasitic estimate gets the clock tree wrong, and the hold
+  margin of 35 ps covers the resulting loss rather than correcting it. On
+  r20, `make clock-rc-probe` found every register and SRAM clock pin 1.1 to
+  48.6 ps late on the estimate at FF (8.1 to 70.7 at SS), mostly in common
+  through the trunk, and one BUFx8 branch of the register tree with twelve
+  loads 9 to 14 ps slower extracted than estimated (`runs/r20.rst`, section
+  Clock estimate probe). The probe has not been run on r24. The flow has no
+  routed-database resize with its own rerouting, so a slew that only a
+  resize could mend stops the ECO.
 - The kit's SRAM abstract has no access point on a turned macro. The layout
   uses an abstract with an M5 square added on each pin (design review S7),
   and SRAM bit 0 is left unused; a memory view must confirm the M5 landing.
@@ -186,21 +133,21 @@ Open (also in `signoff/pending` where they are items of the project's own):
 - The mutant of the evaluator's entry reset (`rtl/centroid_evaluator.sv`,
   line 48) cannot be seen at the ports. The four-state check catches it,
   but the command's mutant run does not run that check, so the mutant
-  survives there whenever it is drawn (`runs/function.rst`; survivor 107
-  in the runs of r15, r17, r18 and r20, survivor 108 in r23's).
+  survives there whenever it is drawn (survivor 108 in r24's sign-off run;
+  `runs/function.rst`).
 - The cell count is twice the statement of work's estimate (`runs/sizing.rst`).
 - The calibrated timing models match the flat block at the SDC's drivers
   and loads. Away from them they follow the slope of each output's driver,
   and no chip-level run other than `check-models` has read them.
 - The design review's S5 figure (an error of 0.030 to 0.032 over eight
   32APSK frames) was measured with the update rounded half up; the
-  experiment was not repeated with ties away from zero.
-- `eco/rename_port_nets.tcl` patches a database made before commit 996d3ed
-  (run r5's final database), whose ECO left two scan-output nets under the
-  ports' names; `flow/lauerz_tdm/eco.tcl` renames them itself since then.
-  Neither the flow nor CI runs it. It runs at commit 996d3ed
-  (`PATCH_ODB=<database> openroad eco/rename_port_nets.tcl`); on a later
-  database it stops with "no port net to rename".
+  experiment has not been repeated with ties away from zero.
+- `eco/rename_port_nets.tcl` patches a database made before commit 996d3ed,
+  whose ECO left two scan-output nets under the ports' names;
+  `flow/lauerz_tdm/eco.tcl` renames them itself. Neither the flow nor CI
+  runs it. It runs at commit 996d3ed (`PATCH_ODB=<database> openroad
+  eco/rename_port_nets.tcl`); on a later database it stops with "no port
+  net to rename".
 
 ## Running it
 
@@ -223,15 +170,8 @@ with pytest and numpy.
 
 `make ci` (`.ci/run` with an empty HOME) passed on a fresh clone of commit
 e066817 in 26.4 minutes at eight threads, beside r24's sign-off run at
-eight more threads (mutants 354 s; 47 tests), and on b3c93cd in 27.8
-minutes beside r22's placement; the commits after e066817 change only docs,
-records and one comment. It passed on
-76b1cb6 (the clock estimate probe's four tests added) in 23.0 minutes at
-eight threads, with the tree stage of a flow run beside it at eight more
-threads on 15 cores (mutants 285 s). On 912dd12 it took 31.1 minutes
-beside the empty-folder rebuild of r20, and with nothing else running it
-passed on 5469f69 in 19.1 minutes (mutants 243 s). Earlier it took 21.6 minutes on 45313f3,
-25.5 minutes on 7cd67dd and 18.3 minutes on cf24959. It runs 47 tests (model, trunk-layer, view,
+eight more threads (mutants 354 s); alone on this machine it has taken
+about 19 minutes. It runs 47 tests (model, trunk-layer, view,
 timing-model and clock-probe comparison checks), lock (not applicable outside the project folder), design, bench,
 coverage, mutants, the four-state check, the flow through placement with
 its layout, constraint and floorplan checks, and `signoff --early`
