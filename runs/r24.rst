@@ -73,4 +73,32 @@ the rest proved. Mutants: survivor 108 (``rtl/centroid_evaluator.sv:48``),
 the known unobservable one. The per-corner port skew, clock-pin slew, IR
 drop and coverage percentages were not read out of the run's reports.
 
+Clock estimate probe
+--------------------
+
+``make clock-rc-probe PROBE_CORNER=fast`` and ``PROBE_CORNER=slow``, with
+``WORK`` naming r24's build folder, run after the sign-off run: the
+global-route database is r23's (r24 starts from it), the final one r24's,
+so port flops behind the ECO's 15 swapped delay cells carry the swap in
+their figure too.
+
+.. code-block:: text
+
+   corner  register and clock-gate clock pins      SRAM clock pins
+           (16,535), estimate minus extraction
+   FF      median +27.3 ps, +14.4 to +45.0 ps       +28.3 to +38.3 ps (symbol store),
+                                                    +52.4 and +86.8 ps (prior store)
+   SS      median +43.2 ps, +25.0 to +67.6 ps       +43.4 to +54.9 ps (symbol store),
+                                                    +73.4 and +102.3 ps (prior store)
+
+   first branch net13243, its loads: FF +11.5 to +14.1 ps, SS +16.5 to +19.2 ps
+   wire delay, FF: median +0.4 ps, -5.4 to +61.2 ps over 20,280 loads
+   highest extracted load slew, FF: 210.2 ps (estimate 348.2) on clknet_leaf_46_clk,
+     a BUFx12f driving 3 loads, among them u_prior_store.g_macro[1] clk
+
+As on r20, the estimate makes the whole tree late, mostly in common
+through the trunk, and the far prior-store SRAM clock pins carry the
+largest errors. The registers' median error equals r20's at FF (+27.3
+against +27.4 ps).
+
 .. image:: r24-final.png

@@ -115,11 +115,10 @@ Open (also in `signoff/pending` where they are items of the project's own):
   run.
 - The flow's parasitic estimate gets the clock tree wrong, and the hold
   margin of 35 ps covers the resulting loss rather than correcting it. On
-  r20, `make clock-rc-probe` found every register and SRAM clock pin 1.1 to
-  48.6 ps late on the estimate at FF (8.1 to 70.7 at SS), mostly in common
-  through the trunk, and one BUFx8 branch of the register tree with twelve
-  loads 9 to 14 ps slower extracted than estimated (`runs/r20.rst`, section
-  Clock estimate probe). The probe has not been run on r24. The flow has no
+  r24, `make clock-rc-probe` finds the register and clock-gate clock pins
+  14.4 to 45.0 ps late on the estimate at FF (median 27.3), mostly in
+  common through the trunk, and the far prior-store SRAM clock pin 86.8 ps
+  late (`runs/r24.rst`, section Clock estimate probe). The flow has no
   routed-database resize with its own rerouting, so a slew that only a
   resize could mend stops the ECO.
 - The kit's SRAM abstract has no access point on a turned macro. The layout
@@ -169,9 +168,9 @@ with pytest and numpy.
     signoff run signoff/lauerz_tdm.toml --only lock,design,bench --out build/signoff-bench
 
 `make ci` (`.ci/run` with an empty HOME) passed on a fresh clone of commit
-e066817 in 26.4 minutes at eight threads, beside r24's sign-off run at
-eight more threads (mutants 354 s); alone on this machine it has taken
-about 19 minutes. It runs 47 tests (model, trunk-layer, view,
+39d4651 in 22.0 minutes at eight threads, beside the synthesis and
+placement of a flow run at eight more threads (mutants 311 s); alone on
+this machine it has taken about 19 minutes. It runs 47 tests (model, trunk-layer, view,
 timing-model and clock-probe comparison checks), lock (not applicable outside the project folder), design, bench,
 coverage, mutants, the four-state check, the flow through placement with
 its layout, constraint and floorplan checks, and `signoff --early`
