@@ -254,10 +254,19 @@ unless the stage says otherwise. Records of the runs follow the table.
      - 0 (13.50% used, r23's routing)
      - 0 router markers; sign-off ``drc`` pass
      - 122,457 cells in the final database; cell area 17,700 um2 (-1.5% on r20)
+   * - r25
+     - 5e46a7d from a clean checkout, ``make signoff`` from an empty build folder
+     - GDS, views, own checks and the whole sign-off run: **SIGNOFF PASS**; routed and final databases equal to r24's (``runs/r25.rst``)
+     - +5.1 (sign-off, SS)
+     - 0
+     - +19.4 at FF, +42.7 at SS, +30.6 at TT (sign-off)
+     - 0 (13.50% used)
+     - 0 router markers; sign-off ``drc`` pass
+     - 122,457 cells in the final database; cell area 17,700 um2
 
 Records: ``r1-place.rst`` (first full-size placement), ``r2-place.rst``
 (placement of the committed RTL), ``sizing.rst``
 (EVALUATORS), ``function.rst`` (bench, coverage and mutants),
 ``trials-clock.rst`` (clock tree, hold repair and SRAM pin access, trials
 a to g, t1, t2 and run r3), ``r4.rst`` (the frozen RTL through global
-routing), ``r5.rst`` to ``r7.rst``, ``r9.rst``, ``r10.rst``, ``r12.rst`` and ``r15.rst`` (to GDS and the whole sign-off run), ``r13.rst`` (to GDS, timing sign-off only), ``r8.rst`` and ``r14.rst`` (stopped before the end), ``r16.rst`` (the r13 tree with r15's order), ``r15-views.rst`` (the hand-off views of r15), ``r17.rst`` (to GDS, views and the whole sign-off run, every own check passing), ``r17-models.rst`` (the timing models of r17 against the flat block, and their calibration), ``r18.rst`` (the clean rebuild of r17 with the whole sign-off run), ``r19.rst`` (hold margin of 35 ps, failed on slew; the flow went back to r18's), ``r20.rst`` (hold margin of 35 ps with no buffer removal, the signed-off run), ``r21.rst`` (the tree's branch levels on BUFx12f, failed on port skew, not adopted), ``r22.rst`` (the rounding repair through the flow of r20, failed the own port-skew check), ``r23.rst`` (port-clock balancing below a late flop that cannot move; sign-off failed on port skew against the registers' mean), ``r24.rst`` (r23 with the ECO's port-clock round).
+routing), ``r5.rst`` to ``r7.rst``, ``r9.rst``, ``r10.rst``, ``r12.rst`` and ``r15.rst`` (to GDS and the whole sign-off run), ``r13.rst`` (to GDS, timing sign-off only), ``r8.rst`` and ``r14.rst`` (stopped before the end), ``r16.rst`` (the r13 tree with r15's order), ``r15-views.rst`` (the hand-off views of r15), ``r17.rst`` (to GDS, views and the whole sign-off run, every own check passing), ``r17-models.rst`` (the timing models of r17 against the flat block, and their calibration), ``r18.rst`` (the clean rebuild of r17 with the whole sign-off run), ``r19.rst`` (hold margin of 35 ps, failed on slew; the flow went back to r18's), ``r20.rst`` (hold margin of 35 ps with no buffer removal, the signed-off run), ``r21.rst`` (the tree's branch levels on BUFx12f, failed on port skew, not adopted), ``r22.rst`` (the rounding repair through the flow of r20, failed the own port-skew check), ``r23.rst`` (port-clock balancing below a late flop that cannot move; sign-off failed on port skew against the registers' mean), ``r24.rst`` (r23 with the ECO's port-clock round), ``r25.rst`` (``make signoff`` from a clean checkout of 5e46a7d, the release run).

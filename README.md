@@ -8,55 +8,57 @@ LDPC decoder over one initial pass and two turbo iterations, using centroids
 and ring variances that it estimates from its own decisions. It is one hard
 macro in ASAP7 at 1.0 GHz, with eight fakeram7_2048x39 SRAMs.
 
-**Status: the sign-off command passes (SIGNOFF PASS, 29 checks, signoff
-1.6d) on run r24's database, and every own check passes on it; `make
-signoff` from a clean checkout of the final commit has not been run.** Run
-r24 was built in stages, from run r22's placement and run r23's routed
-database, with the RTL of commit 3f81ac8 and the flow of commit e066817 for
-its ECO and final stages (`runs/r24.rst`). Setup closes with 5.1 ps to spare
-at SS and hold with 19.4 ps at FF; the latest port register is 49.4 ps
-after the registers' mean at SS, 0.6 ps inside the limit. `signoff/pending`
-lists the project's open items.
+**Status: signed off. `make signoff` from a clean checkout of commit
+5e46a7d, into an empty build folder, gives SIGNOFF PASS (signoff 1.6d, 29
+checks) and every own check passes (run r25, `runs/r25.rst`); the commits
+after 5e46a7d change documents and run records only.** Its routed and final
+databases equal those of the staged run r24. Setup closes with 5.1 ps to
+spare at SS and hold with 19.4 ps at FF; the latest port register is 49.4
+ps after the registers' mean at SS, 0.6 ps inside the limit.
+`signoff/pending` lists the project's open items.
 
-![Final layout, run r24: M2 to M7 and M9, SRAMs along the north and south edges](runs/r24-final.png)
+![Final layout, run r24 (r25's is the same layout): M2 to M7 and M9, SRAMs along the north and south edges](runs/r24-final.png)
 
 ## Targets and results
 
-RTL of commit 3f81ac8. Layout figures come from the sign-off run of r24
-(`runs/signoff.csv`, written by that run, its reports, and `runs/r24.rst`)
-unless the run column says otherwise. Slack is at SS (0.63 V, 100 C) for
-setup, and at SS, TT and FF for hold, with 5% OCV and extracted parasitics.
-The SRAMs have a typical view only, so every path through them and their
-power are estimates. Where a row says only "pass", the check passed in that
-run and its detailed figure was not read out of the run's reports.
+RTL of commit 3f81ac8, flow of commit 5e46a7d. Layout figures come from
+the release run r25 (`make signoff` from a clean checkout of 5e46a7d; its
+`report.json`, `runs/signoff.csv` and `runs/r25.rst`) unless the run
+column says otherwise. Slack is at SS (0.63 V, 100 C) for setup, and at SS,
+TT and FF for hold, with 5% OCV and extracted parasitics. The SRAMs have a
+typical view only, so every path through them and their power are
+estimates. Where a row says only "pass", the check passed in that run and
+its detailed figure was not read out of the run's reports.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup +5.1 ps (TT +184.6, FF +248.8); shift mode +957.9 ps | r24 |
-| Hold | every corner, 8 ps uncertainty | +42.7 ps at SS, +30.6 at TT, +19.4 at FF, both modes | r24 |
-| `scan_en` | timed in a sign-off mode | free in mode shift (10 ns, 500 ps budget), inside the shift figures above; held at 0 in mode func | r24 |
-| Port registers | within 5% of the period of the mean arrival | pass; latest 49.4 ps after the registers' mean at SS by the ECO's measure; own check against the port flops' own mean at 30 ps: -24.7 to +20.5 ps at SS, -17.0 to +12.5 at FF, pass | r24 (`runs/r24.rst`) |
-| Clock-pin slew | 60 ps at TT | pass | r24 |
-| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | pass | r24 |
-| Routability | no overflow, signals to M7, no router marker | global route overflow 0 (13.50% used); detailed route 0 markers | r23 (routing), r24 (`routing` pass) |
-| Routing rules, DRC, LVS | technology LEF and kit deck clean; GDS equals the database | pass; DRC 0 judged markers (86,405 in 17 rules that stock blocks break too) | r24 |
-| Power | workload activity, 4 mW per SRAM | 88.1 mW (estimate: SRAMs typical only) | r24 |
-| Static IR drop | 3% per rail, 4 mW per SRAM, bumps 50 um apart on M9 | pass (estimate: SRAM power as stated) | r24 |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup +5.1 ps (TT +184.6, FF +248.8); shift mode +957.9 ps | r25 |
+| Hold | every corner, 8 ps uncertainty | +42.7 ps at SS, +30.6 at TT, +19.4 at FF, both modes | r25 |
+| `scan_en` | timed in a sign-off mode | free in mode shift (10 ns, 500 ps budget), inside the shift figures above; held at 0 in mode func | r25 |
+| Port registers | within 5% of the period of the mean arrival | latest 49.4 ps after the registers' mean at SS, 37.0 at TT, 32.3 at FF; own check against the port flops' own mean at 30 ps: -24.7 to +20.5 ps at SS, -17.0 to +12.5 at FF, pass | r25 |
+| Clock-pin slew | 60 ps at TT | 40.2 ps | r25 |
+| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | pass | r25 |
+| Routability | no overflow, signals to M7, no router marker | global route overflow 0 (13.50% used); detailed route 0 markers | r25 |
+| Routing rules, DRC, LVS | technology LEF and kit deck clean; GDS equals the database | pass; DRC 0 judged markers (86,405 in 17 rules that stock blocks break too) | r25 |
+| Power | workload activity, 4 mW per SRAM | 88.1 mW (estimate: SRAMs typical only) | r25 |
+| Static IR drop | 3% per rail, 4 mW per SRAM, bumps 50 um apart on M9 | 0.99% on VDD (6.9 mV), 0.96% on VSS (estimate: SRAM power as stated) | r25 |
 | Throughput | `frame_cycles` at most 40,000 | 39,446 | bench, workload run |
-| Bit-exactness | every extrinsic equal to the model | 15 of 15 bench items pass; gate-level runs on the synthesized and final netlists pass (24 of 24) | r24 |
-| Netlist to RTL | the command's `rtl` comparison | pass (7 of 7; 38 of 51,003 compare points by 20,000 random cycles, the rest proved) | r24 |
-| Coverage | 90% of lines and branches | pass | r24 |
-| Mutants | 85% of 30, 70% of 20 in control | pass (survivor 108, `rtl/centroid_evaluator.sv:48`) | r24 |
-| Outline | 4:1 rectangle, 53% starting utilization | core 554.8 x 138.5 um (4.0:1), 53% at the floorplan | r24 (`check-final-floorplan`) |
-| Cells | about 50,000 (statement of work), 100,000 planned in the limits | 99,725 at synthesis (sign-off count; the flow's report 99,733), EVALUATORS 8; 122,457 in the final database | r24 (`runs/sizing.rst`) |
-| Vt mix | SLVT at most 35% of cells | 6.3% of the final database (7,662 of 122,457 cells) | r24 (`check-final-floorplan`) |
-| Scan | eight chains, every flop but the synchronizer's two | 8 chains of 2,032 or 2,033 flops (16,260); shift simulation passes on the final netlist | r24 (`scan-shift`) |
-| Hand-off views | GDS, LEF, SS and FF timing models, netlist, SPEF, SDC | all written by `make views`, `check-views` passes (fast model 0.53 to 0.62 of the slow one's delays); late and early timing models per corner, calibrated to the flat port slack, which `check-models` reproduces within 0.01 ps (raw models optimistic by up to 204.7 ps); the shift SDC carries `scan_en`; LEF and models committed in `views/`, `rebuilt` passes | r24 (`runs/r24.rst`; the calibration in `runs/r17-models.rst`) |
-| Clock trunk | M6 with twice the spacing | 3 nets, 17.4, 124.3 and 114.9 um, 91% or more of each on M6, all with the rule | r24 (`make report-trunk`) |
+| Bit-exactness | every extrinsic equal to the model | 15 of 15 bench items pass; gate-level runs on the synthesized and final netlists pass (24 of 24) | r25 |
+| Netlist to RTL | the command's `rtl` comparison | pass (7 of 7; 38 of 51,003 compare points by 20,000 random cycles, the rest proved) | r25 |
+| Coverage | 90% of lines and branches | 99.6% of lines (1,349 of 1,355), 99.2% of branches (649 of 654) | r25 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30; 19 of 20 in control (survivor 108, `rtl/centroid_evaluator.sv:48`) | r25 |
+| Outline | 4:1 rectangle, 53% starting utilization | core 554.8 x 138.5 um (4.0:1), 53% at the floorplan | r25 (`check-final-floorplan`) |
+| Cells | about 50,000 (statement of work), 100,000 planned in the limits | 99,725 at synthesis (sign-off count; the flow's report 99,733), EVALUATORS 8; 122,457 in the final database | r25 (`runs/sizing.rst`) |
+| Vt mix | SLVT at most 35% of cells | 6.3% of the final database (7,662 of 122,457 cells) | r25 (`check-final-floorplan`) |
+| Scan | eight chains, every flop but the synchronizer's two | 8 chains of 2,032 or 2,033 flops (16,260); shift simulation passes on the final netlist | r25 (`scan-shift`) |
+| Hand-off views | GDS, LEF, SS and FF timing models, netlist, SPEF, SDC | all written by `make views`, `check-views` passes (fast model 0.53 to 0.62 of the slow one's delays); late and early timing models per corner, calibrated to the flat port slack, which `check-models` reproduces within 0.01 ps (raw models optimistic by up to 204.7 ps); the shift SDC carries `scan_en`; LEF and models committed in `views/`, `rebuilt` passes | r25 (`runs/r25.rst`; the calibration in `runs/r17-models.rst`) |
+| Clock trunk | M6 with twice the spacing | 3 nets, 17.4, 124.3 and 114.9 um, 91% or more of each on M6, all with the rule | r25 (`make report-trunk`) |
 
 ## Closed and open
 
 Closed:
+- Sign-off: `make signoff` from a clean checkout of 5e46a7d gives SIGNOFF
+  PASS and every own check passes (run r25, `runs/r25.rst`).
 - Specification, plan, design review, integration notes (`doc/`).
 - Bit-exact reference model, vector generator and seven generated cases;
   model tests and tests of the trunk-layer and view checks.
@@ -107,12 +109,10 @@ Closed:
 
 Open (also in `signoff/pending` where they are items of the project's own):
 - The tree stage balances the port flops about their own mean, while the
-  sign-off command judges them against the mean of all registers; on r24
+  sign-off command judges them against the mean of all registers; on r25
   the ECO's swaps leave the latest port flop 0.6 ps inside the 50 ps limit
   at SS, with no faster flavour left on its delay cells. Balancing about
   the registers' mean in the tree stage needs a run from the tree.
-- `make signoff` from a clean checkout of the final commit has not been
-  run.
 - The flow's parasitic estimate gets the clock tree wrong, and the hold
   margin of 35 ps covers the resulting loss rather than correcting it. On
   r24, `make clock-rc-probe` finds the register and clock-gate clock pins
@@ -132,7 +132,7 @@ Open (also in `signoff/pending` where they are items of the project's own):
 - The mutant of the evaluator's entry reset (`rtl/centroid_evaluator.sv`,
   line 48) cannot be seen at the ports. The four-state check catches it,
   but the command's mutant run does not run that check, so the mutant
-  survives there whenever it is drawn (survivor 108 in r24's sign-off run;
+  survives there whenever it is drawn (survivor 108 in r25's sign-off run;
   `runs/function.rst`).
 - The cell count is twice the statement of work's estimate (`runs/sizing.rst`).
 - The calibrated timing models match the flat block at the SDC's drivers
