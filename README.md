@@ -168,9 +168,10 @@ with pytest and numpy.
     signoff run signoff/lauerz_tdm.toml --only lock,design,bench --out build/signoff-bench
 
 `make ci` (`.ci/run` with an empty HOME) passed on a fresh clone of commit
-39d4651 in 22.0 minutes at eight threads, beside the synthesis and
-placement of a flow run at eight more threads (mutants 311 s); alone on
-this machine it has taken about 19 minutes. It runs 47 tests (model, trunk-layer, view,
+d761e66 in 22.8 minutes at eight threads with nothing else running
+(mutants 317 s), and on 39d4651 in 22.0 minutes beside the synthesis and
+placement of run r25; the commit after d761e66 changes this paragraph
+only. It runs 47 tests (model, trunk-layer, view,
 timing-model and clock-probe comparison checks), lock (not applicable outside the project folder), design, bench,
 coverage, mutants, the four-state check, the flow through placement with
 its layout, constraint and floorplan checks, and `signoff --early`
